@@ -34,3 +34,7 @@ max = 11
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 1150000

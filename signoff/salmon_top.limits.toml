@@ -68,3 +68,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 6760000
