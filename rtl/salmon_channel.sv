@@ -4,6 +4,7 @@ module salmon_channel
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic        test_mode,
   input  logic [15:0] pair_data,
   input  logic        pair_valid,
   input  logic        pair_in_window,
@@ -37,6 +38,8 @@ module salmon_channel
   logic                      busy_q;
   logic [2:0]                tail_q;
 
+  logic                      release_q;
+  logic                      gate_reset;
   logic                      gate_enable;
   logic                      datapath_clk;
   logic [15:0]               corrected;
@@ -105,9 +108,22 @@ module salmon_channel
     end
   end
 
+  // reset release stage for the clock gate, kept so that synthesis does not merge the two channels' stages
+  // into one flip-flop far from one of the gates
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_q <= 1'b0;
+    end else begin
+      release_q <= 1'b1;
+    end
+  end
+
   // the datapath clock also runs in reset, so that its registers with a reset are cleared from any power-up
   // state even where the reset net itself has no falling edge in simulation
-  assign gate_enable = busy_q | ~rst_n;
+  // the gate takes the release one cycle late from release_q, because the reset tree cannot reach the gate's
+  // early clock within a cycle, and in test_mode it takes the port reset so that scan keeps control of the enable
+  assign gate_reset = test_mode ? ~rst_n : ~release_q;
+  assign gate_enable = busy_q | gate_reset;
 
   salmon_clock_gate u_clock_gate (
     .clk         (clk),

@@ -25,8 +25,8 @@ module salmon_part
   output logic        wf_rd_valid,
   output logic [63:0] wf_rd_data,
   input  logic        scan_en,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        test_mode,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [3:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]  scan_out
@@ -137,6 +137,7 @@ module salmon_part
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .test_enable    (scan_en),
+    .test_mode      (test_mode),
     .pair_data      (pair_data_q[15:0]),
     .pair_valid     (pair_valid_q),
     .pair_in_window (in_window_q),
@@ -156,6 +157,7 @@ module salmon_part
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .test_enable    (scan_en),
+    .test_mode      (test_mode),
     .pair_data      (pair_data_q[31:16]),
     .pair_valid     (pair_valid_q),
     .pair_in_window (in_window_q),

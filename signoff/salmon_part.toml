@@ -16,8 +16,3 @@ reason = "scan flip-flops are swapped in and stitched into four chains after syn
 what = "unread_input"
 names = ["shot_offsets[5]", "shot_offsets[6]", "shot_offsets[7]", "shot_offsets[13]", "shot_offsets[14]", "shot_offsets[15]", "shot_offsets[21]", "shot_offsets[22]", "shot_offsets[23]"]
 reason = "f0 to f2 enter only as the tap positions fk - f3 + DL_DEPTH in five bits, which every legal entry (all offsets at most DL_DEPTH - 2 = 22) keeps exact, so their bits 7 to 5 are never read; f3 is read in full because it sets the lag"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition's resets arrive from the top's synchronizers, which test_mode bypasses there, so the port is carried for the partition's interface and read by nothing inside"

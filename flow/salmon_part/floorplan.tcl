@@ -35,7 +35,9 @@ odb::dbDoubleProperty_create $block synth_cell_area $cell_area
 set site [[[ord::get_db] findLib sg13g2_stdcell] findSite CoreSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# the outline was set at RTL freeze from that synthesis's cell area, and later netlists keep it
+set freeze_cell_area 293750.0
+set core_area [expr {($freeze_cell_area + $macro_area) / $utilization}]
 set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
 set margin_x [expr {20 * $site_width}]
@@ -45,7 +47,8 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-utl::info FLW 11 [format "core %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of SRAM" $core_width $core_height $cell_area $macro_area]
+utl::info FLW 11 [format "core %.2f x %.2f um for %.0f um2 of cells (%.0f at freeze) and %.0f um2 of SRAM, %.1f%% utilization" \
+  $core_width $core_height $cell_area $freeze_cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
