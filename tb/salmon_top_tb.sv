@@ -11,6 +11,8 @@ module salmon_top_tb;
   localparam int PARTITIONS = 4;
   localparam int CHANNELS = 8;
   localparam real ACK_SETTLE_NS = 1.0;
+  // a write of CTRL.run already requested when the core reset ends raises fire_shot_start at the eleventh core_clk edge
+  localparam int RELEASE_TO_SHOT = 11;
 
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CTRL = 16'h0001;
@@ -1324,6 +1326,29 @@ module salmon_top_tb;
     reg_expect(REG_ID, ID_VALUE, "ID right after a core reset");
     check_registers(1'b0);
 
+    // the reset lasts one cycle because a longer one empties the packer queues through their pops,
+    // which would hide a queue count that had lost its reset
+    write_settings(8'hFF, 4, 64, 64, p_min(4), 4);
+    start_run(32'h0);
+    wait_window(1);
+    wait_cycles(50);
+    ready_mode = 1;
+    wait_cycles(400);
+    @(negedge core_clk);
+    if (rpt_valid !== 1'b1) fail("bench: the report port is not stalled before the one-cycle reset");
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    ready_mode = 0;
+    repeat (64) begin
+      @(posedge core_clk);
+      if (rpt_valid === 1'b1) begin
+        fail("rpt_valid is high after a one-cycle core reset, with no shot since");
+        break;
+      end
+    end
+    check_registers(1'b0);
+
     write_settings(8'hFF, 4, 64, 64, p_min(4), 4);
     start_run(32'h0);
     wait_shot(2);
@@ -1572,6 +1597,31 @@ module salmon_top_tb;
     wait_shot(2);
     stop_run();
     check_registers(1'b0);
+
+    // write of CTRL.run requested during the reset, released at two phases of core_clk
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      longint released;
+      core_rst_n = 1'b0;
+      fork
+        reg_request(1'b1, REG_CTRL, 32'h1, rdata);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (3 + attempt) @(posedge reg_clk);
+          @(negedge core_clk);
+          #(attempt == 0 ? 0.6 : 3.1);
+          core_rst_n = 1'b1;
+          released = cycle;
+        end
+      join
+      reg_release();
+      wait_shot(0);
+      if (last_start - released != longint'(RELEASE_TO_SHOT)) begin
+        fail($sformatf("first fire_shot_start %0d cycles after the core reset release, expected %0d",
+                       last_start - released, RELEASE_TO_SHOT));
+      end
+      stop_run();
+      check_registers(1'b0);
+    end
   endtask
 
   // an acknowledged access held while the core reset is asserted between reg_clk edges
