@@ -8,7 +8,7 @@ FLAT_BUILD ?= build/flat_timing
 FLAT_PART_PARASITICS ?=
 FLAT_TOP_PARASITICS ?=
 
-.PHONY: check-netlists scan-shift scan-shift-part scan-shift-top scan-shift-test flat-timing
+.PHONY: check-netlists scan-shift scan-shift-part scan-shift-top scan-shift-test flat-timing flat-timing-test
 
 # netlists written from the databases
 check-netlists: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
@@ -46,8 +46,10 @@ FLAT_REPORTS = $(FLAT_CORNERS:%=$(FLAT_BUILD)/%.txt)
 FLAT_SPEF_slow = slow_1p08V_125C.spef
 FLAT_SPEF_fast = fast_1p32V_m40C.spef
 
+# met only with setup and hold slack at or above zero at both corners
 flat-timing: $(FLAT_REPORTS)
 	grep -h '^FLAT ' $^
+	awk '/^FLAT / { if ($$4 + 0 < 0 || $$6 + 0 < 0) missed = 1 } END { exit missed }' $^
 
 $(FLAT_CORNERS:%=$(FLAT_BUILD)/stamps/%.sha): STAMP_INPUTS = scripts/flat_timing.tcl constraints/salmon_top.sdc \
   constraints/grade1.tcl $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) \
@@ -60,3 +62,12 @@ $(FLAT_REPORTS): $(FLAT_BUILD)/%.txt: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
 	  sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl > $@.part 2>&1
 	grep -q '^FLAT $* ' $@.part
 	mv $@.part $@
+
+# the two levels' SPEFs swapped leave the top's nets bare, and the flat timing must stop
+flat-timing-test: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
+	mkdir -p $(FLAT_BUILD)/swapped
+	! FLAT_CORNER=slow FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  FLAT_PART_SPEF=$(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_slow) FLAT_TOP_SPEF=$(FLAT_PART_PARASITICS)/$(FLAT_SPEF_slow) \
+	  sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl > $(FLAT_BUILD)/swapped/slow.txt 2>&1
+	grep -q 'drivers have no parasitics' $(FLAT_BUILD)/swapped/slow.txt
+	! grep -q '^FLAT ' $(FLAT_BUILD)/swapped/slow.txt

@@ -26,6 +26,7 @@ set copies [get_cells * -filter "ref_name == salmon_part"]
 if {[llength $copies] == 0} {
   error "salmon_top holds no salmon_part instance"
 }
+set copy_names [lmap copy $copies {get_full_name $copy}]
 
 # parasitics
 set parasitics {}
@@ -52,15 +53,44 @@ if {$top_spef ne ""} {
   set ::clock_tree_built 1
   set clocks "propagated clocks"
 }
+
+# the port budgets must count from the top's own registers, as in the top's sign-off, where the partitions and the
+# SRAMs are macros. Their clock pins are held constant while the constraints pick the reference pins, and freed after.
+set macro_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set inside [expr {[lindex [split [get_full_name $pin] /] 0] in $copy_names}]
+  if {$inside || [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend macro_clock_pins $pin
+  }
+}
+set_case_analysis 0 $macro_clock_pins
 read_sdc constraints/salmon_top.sdc
 if {$top_spef ne ""} {
   set_propagated_clock [all_clocks]
 }
+set references {}
+foreach clock [all_clocks] {
+  set clock_name [get_full_name $clock]
+  lappend references "$clock_name [format %.3f [mean_clock_arrival $clock_name]] ns"
+}
+unset_case_analysis $macro_clock_pins
 
 puts "flat timing of salmon_top at the $corner corner, [llength $copies] partition copies, $parasitics, $clocks"
+puts "port budgets from the top's own registers, [llength $macro_clock_pins] macro clock pins left out, mean arrival [join $references {, }]"
 report_units
+
+# a SPEF that belongs to another design or level leaves whole nets bare, which would time as if wireless
 if {$part_spef ne "" || $top_spef ne ""} {
+  sta::redirect_string_begin
   report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  puts -nonewline $annotation
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+    error "cannot read the parasitic annotation report"
+  }
+  if {$bare > 0} {
+    error "$bare drivers have no parasitics, so $parasitics do not match the netlists"
+  }
 }
 
 # whole design

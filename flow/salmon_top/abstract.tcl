@@ -1,4 +1,5 @@
 source $::env(TOP_FLOW)/setup.tcl
+source flow/common/timing_model.tcl
 
 set views $::env(TOP_PART_VIEWS)
 read_db $::env(TOP_PART_DB)
@@ -18,9 +19,19 @@ regexp {^(\d+)_} [file tail $::env(TOP_PART_DB)] -> stage
 if {$stage >= 4} {
   set ::clock_tree_built 1
 }
-read_sdc $views/salmon_part_views.sdc
-if {[info exists ::env(TOP_PART_SPEF)] && $::env(TOP_PART_SPEF) ne ""} {
-  read_spef $::env(TOP_PART_SPEF)
+
+read_sdc_without_budgets $views/salmon_part_views.sdc
+
+# a folder of sign-off parasitics gives each corner its own file
+set parasitics ""
+if {[info exists ::env(TOP_PART_SPEF)]} {
+  set parasitics $::env(TOP_PART_SPEF)
+}
+if {[file isdirectory $parasitics]} {
+  set parasitics $parasitics/[dict get $cell_corners $corner].spef
+}
+if {$parasitics ne ""} {
+  read_spef $parasitics
 } elseif {$stage >= 3} {
   estimate_parasitics -placement
 }
@@ -30,4 +41,4 @@ if {$stage >= 4} {
 
 # the model carries the tree's insertion delay in its arcs, and the source latency belongs to the top
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name salmon_part_$corner -cell_name salmon_part $views/salmon_part_$corner.lib
+write_derated_model salmon_part_$corner salmon_part $views/salmon_part_$corner.lib
