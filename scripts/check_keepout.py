@@ -9,8 +9,9 @@ ROUTING_BLOCKED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GDS_FREE_LAYERS = {126, 133, 134, 189}
 
 
+# a fifth of the die height, rounded up to the 5 nm manufacturing grid (coordinates in nm)
 def keepout_box(x_min, y_min, x_max, y_max):
-    side = (y_max - y_min) // 5
+    side = -(-(y_max - y_min) // 25) * 5
     return (x_max - side, y_max - side, x_max, y_max)
 
 

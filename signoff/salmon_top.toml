@@ -11,8 +11,8 @@ sdc = ["constraints/salmon_top.sdc", "constraints/salmon_top_shift.sdc"]
 
 [files]
 synth = "build/salmon_top/1_synth.v"
-odb = "build/salmon_top/12_final.odb"
-gds = "build/salmon_top/12_final.gds"
+odb = "build/salmon_top/11_final.odb"
+gds = "build/salmon_top/11_final.gds"
 
 [[macro]]
 name = "salmon_part"

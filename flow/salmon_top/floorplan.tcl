@@ -23,6 +23,8 @@ set grid 3.36
 set part_pitch [expr {floor(($part_width + 30.0) / $grid) * $grid}]
 set part_x0 43.68
 set part_y0 40.32
+
+# north strip: srams, top logic and the report path
 set strip_height 332.0
 set die_width [expr {2 * $part_x0 + 3 * $part_pitch + $part_width}]
 set die_height [expr {$part_y0 + $part_height + $strip_height}]
@@ -49,18 +51,28 @@ set buffer_x [expr {floor($die_width / 2.0 / $grid) * $grid + 40.32}]
 set buffer [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"]
 place_macro -macro_name [get_full_name $buffer] -orientation R0 -location [list $buffer_x $sram_y]
 
-# the keep-out is a square of a fifth of the die height in the northeast corner
+# northeast keep-out square
+# its side is a fifth of the die height rounded up to the manufacturing grid, so that the keep-out is never
+# smaller than required and every strap or pin cut at its edges stays on the grid
 set die [$block getDieArea]
-set keepout_side [expr {[$die dy] / 5}]
+set tech [ord::get_db_tech]
+set manufacturing_grid [$tech getManufacturingGrid]
+set keepout_side [expr {([$die dy] + 5 * $manufacturing_grid - 1) / (5 * $manufacturing_grid) * $manufacturing_grid}]
 set keepout_left [expr {[$die xMax] - $keepout_side}]
 set keepout_bottom [expr {[$die yMax] - $keepout_side}]
+if {$keepout_left % $manufacturing_grid != 0 || $keepout_bottom % $manufacturing_grid != 0} {
+  utl::error FLW 33 "the die corner is off the manufacturing grid, and so are the keep-out edges $keepout_left $keepout_bottom"
+}
+utl::info FLW 34 [format "keep-out %.3f %.3f %.3f %.3f um" [expr {$keepout_left / double($dbu)}] \
+  [expr {$keepout_bottom / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+
+# table memory west of the keep-out
 set table [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist"]
 set table_x [expr {floor(($keepout_left / double($dbu) - 30.0 - 416.64) / $grid) * $grid}]
 place_macro -macro_name [get_full_name $table] -orientation R0 -location [list $table_x $sram_y]
 
 # blockages over the keep-out
 odb::dbBlockage_create $block $keepout_left $keepout_bottom [$die xMax] [$die yMax]
-set tech [ord::get_db_tech]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [$tech findLayer $layer] $keepout_left $keepout_bottom [$die xMax] [$die yMax]
 }

@@ -33,11 +33,22 @@ set level_spacing 6.0
 set level_offset [expr {$band_middle - $level_width - $level_spacing / 2 - [$core yMin] / double($dbu)}]
 
 # the monitor corner is held free of straps on the top layers only while the grid is built
-set side [expr {[$die dy] / 5}]
+# the hold takes its edges from the floorplan's placement blockage, which lies on the manufacturing grid, so the
+# straps cut at it end on the grid too
+set keepout ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set keepout $box
+  }
+}
+if {$keepout eq ""} {
+  utl::error FLW 35 "no placement blockage in the northeast corner to take the keep-out from"
+}
 set held {}
 foreach layer {TopMetal1 TopMetal2} {
   lappend held [odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
+    [$keepout xMin] [$keepout yMin] [$die xMax] [$die yMax]]
 }
 
 # cell rails and top straps
