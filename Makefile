@@ -52,13 +52,25 @@ pictures: part-place top-place
 # routed pictures, the top with the partition's own layout in each instance
 pictures-routed: part-final top-gds
 	scripts/picture.sh build/salmon_part/6_final.odb runs/salmon_part_route.png
-	scripts/picture.sh build/salmon_top/12_final.odb runs/salmon_top_route.png build/salmon_top/part/salmon_part.lef build/pictures/salmon_part_route/layout.def
+	scripts/picture.sh build/salmon_top/11_final.odb runs/salmon_top_route.png build/salmon_top/part/salmon_part.lef build/pictures/salmon_part_route/layout.def
 
-# every level from the checkout to GDS, then sign-off and the project's own checks;
-# the partition's run stays under build/signoff, where the top's levels check finds it
-signoff: part-final top-gds
-	-signoff run signoff/salmon_part.toml -j 8
-	-signoff run signoff/salmon_top.toml -j 8
-	$(MAKE) -k part-trunk top-trunk top-keepout-final xcheck scan-shift flat-timing views \
-	  CHECK_PART_DB=$(PART_BUILD)/6_final.odb CHECK_TOP_DB=$(TOP_BUILD)/12_final.odb \
+# every level from the checkout to GDS, then sign-off and the project's own checks; with -j 2 the partition's
+# sign-off runs beside the top's flow. The partition's run stays under build/signoff, where the top's levels check finds it
+SIGNOFF_LOGS = build/signoff/logs
+
+$(SIGNOFF_LOGS)/salmon_part.log: $(PART_BUILD)/6_final.gds $(PART_BUILD)/6_final.spef
+	mkdir -p $(@D)
+	-signoff run signoff/salmon_part.toml -j 6 > $@ 2>&1
+	tail -n 1 $@
+
+$(SIGNOFF_LOGS)/salmon_top.log: $(TOP_BUILD)/11_final.gds $(SIGNOFF_LOGS)/salmon_part.log
+	-signoff run signoff/salmon_top.toml -j 8 > $@ 2>&1
+	tail -n 1 $@
+
+signoff: $(SIGNOFF_LOGS)/salmon_part.log $(SIGNOFF_LOGS)/salmon_top.log
+	$(MAKE) -k part-trunk top-trunk part-trunk-test top-keepout-final xcheck scan-shift scan-shift-test \
+	  flat-timing flat-timing-test views \
+	  CHECK_PART_DB=$(PART_BUILD)/6_final.odb CHECK_TOP_DB=$(TOP_BUILD)/11_final.odb \
 	  FLAT_PART_PARASITICS=build/signoff/salmon_part/parasitics FLAT_TOP_PARASITICS=build/signoff/salmon_top/parasitics
+	tail -q -n 1 $^
+	test $$(grep -c '^SIGNOFF PASS' $^ | awk -F: '{ total += $$2 } END { print total }') -eq 2

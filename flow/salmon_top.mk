@@ -8,13 +8,13 @@ TOP_PART_DB ?= build/salmon_part/6_final.odb
 TOP_PART_SDC ?= constraints/salmon_part.sdc
 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) TOP_PART_VIEWS=$(TOP_PART_VIEWS)
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_OPENROAD = openroad -threads $(TOP_THREADS) -exit -no_init
 KEEPOUT_LEFS = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 .PHONY: top-synth top-abstract top-floorplan top-pdn top-scan top-place top-keepout top-keepout-test top-cts top-route \
-  top-droute top-reroute top-finish top-eco top-snap top-gds top-keepout-final top-trunk
+  top-droute top-reroute top-finish top-eco top-gds top-grid top-grid-test top-keepout-final top-trunk
 
 top-synth: $(TOP_BUILD)/1_synth.v
 
@@ -30,7 +30,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth.sha
 top-abstract: $(TOP_PART_VIEWS)/salmon_part.lef $(TOP_PART_VIEWS)/salmon_part_slow.lib \
   $(TOP_PART_VIEWS)/salmon_part_typ.lib $(TOP_PART_VIEWS)/salmon_part_fast.lib
 
-$(TOP_BUILD)/stamps/views.sha: STAMP_INPUTS = $(TOP_PART_SDC) $(TOP_FLOW)/abstract.tcl
+$(TOP_BUILD)/stamps/views.sha: STAMP_INPUTS = $(TOP_PART_SDC) $(TOP_FLOW)/abstract.tcl flow/common/timing_model.tcl
 $(TOP_PART_VIEWS)/salmon_part_views.sdc: $(TOP_BUILD)/stamps/views.sha
 	mkdir -p $(TOP_PART_VIEWS)
 	sed '/set_driving_cell/d' $(TOP_PART_SDC) > $@
@@ -39,9 +39,15 @@ $(TOP_PART_VIEWS)/salmon_part.lef: $(TOP_PART_DB) $(TOP_BUILD)/stamps/views.sha
 	mkdir -p $(TOP_PART_VIEWS)
 	$(TOP_ENV) TOP_PART_DB=$(TOP_PART_DB) $(TOP_OPENROAD) -log $(TOP_PART_VIEWS)/lef.log $(TOP_FLOW)/abstract.tcl
 
-# a routed partition's models are timed on its extracted parasitics, an earlier stage's on estimates
-TOP_PART_SPEF ?= $(if $(filter 6_final.odb,$(notdir $(TOP_PART_DB))),$(TOP_PART_DB:.odb=.spef))
-$(TOP_PART_VIEWS)/salmon_part_%.lib: $(TOP_PART_DB) $(TOP_PART_SPEF) $(TOP_PART_VIEWS)/salmon_part_views.sdc
+# a routed partition's models are timed on sign-off's own extraction at each corner, an earlier stage's on estimates
+TOP_PART_PARASITICS = build/signoff/part_parasitics
+TOP_PART_SPEF ?= $(if $(filter 6_final.odb,$(notdir $(TOP_PART_DB))),$(TOP_PART_PARASITICS)/parasitics)
+$(TOP_PART_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(TOP_PART_DB)
+	signoff run signoff/salmon_part.toml --only parasitics -j 4 --out $(TOP_PART_PARASITICS)
+	test -f $@
+
+$(TOP_PART_VIEWS)/salmon_part_%.lib: $(TOP_PART_DB) $(if $(TOP_PART_SPEF),$(TOP_PART_PARASITICS)/parasitics/slow_1p08V_125C.spef) \
+  $(TOP_PART_VIEWS)/salmon_part_views.sdc
 	$(TOP_ENV) TOP_PART_DB=$(TOP_PART_DB) TOP_PART_SPEF=$(TOP_PART_SPEF) TOP_PART_CORNER=$* $(TOP_OPENROAD) \
 	  -log $(TOP_PART_VIEWS)/$*.log $(TOP_FLOW)/abstract.tcl
 
@@ -79,6 +85,18 @@ top-keepout-test:
 	  status=$$?; cat $(TOP_BUILD)/keepout_test.log; test $$status -eq 1
 	grep -q "^  cell u_monitor_buf" $(TOP_BUILD)/keepout_test.log
 
+# supply shapes and pins on the manufacturing grid, which holds only while the keep-out's edges do
+top-grid: $(TOP_BUILD)/3_pdn.odb
+	python3 scripts/check_grid.py $<
+
+top-grid-test:
+	mkdir -p $(TOP_BUILD)
+	python3 scripts/check_grid.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef tests/cases/grid_offgrid.def \
+	  > $(TOP_BUILD)/grid_test.log; status=$$?; cat $(TOP_BUILD)/grid_test.log; test $$status -eq 1
+	grep -q "^  shape on TopMetal2 VDD at 5.0000 1000.0000 5141.6280 1004.0000$$" $(TOP_BUILD)/grid_test.log
+	grep -q "^  pin on TopMetal2 VDD at 5.0000 1000.0000 5141.6280 1004.0000$$" $(TOP_BUILD)/grid_test.log
+	test $$(grep -c "^  " $(TOP_BUILD)/grid_test.log) -eq 2
+
 top-cts: $(TOP_BUILD)/6_cts.odb
 
 $(TOP_BUILD)/stamps/6_cts.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/cts.tcl
@@ -87,43 +105,36 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_PART_VIEWS)/salmon_part_f
 
 top-route: $(TOP_BUILD)/7_groute.odb
 
-$(TOP_BUILD)/stamps/7_groute.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/route.tcl
+$(TOP_BUILD)/stamps/7_groute.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/route.tcl flow/common/trunk_guides.tcl
 $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/stamps/7_groute.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/7_groute.log $(TOP_FLOW)/route.tcl
 
 top-droute: $(TOP_BUILD)/8_droute.odb
 
-$(TOP_BUILD)/stamps/8_droute.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/droute.tcl
+$(TOP_BUILD)/stamps/8_droute.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/droute.tcl flow/common/trunk_guides.tcl flow/common/trunk_route.tcl
 $(TOP_BUILD)/8_droute.odb: $(TOP_BUILD)/7_groute.odb $(TOP_BUILD)/stamps/8_droute.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/8_droute.log $(TOP_FLOW)/droute.tcl
 
 top-reroute: $(TOP_BUILD)/9_route.odb
 
-$(TOP_BUILD)/stamps/9_route.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/reroute.tcl
+$(TOP_BUILD)/stamps/9_route.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/reroute.tcl flow/common/trunk_guides.tcl flow/common/trunk_route.tcl
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_droute.odb $(TOP_BUILD)/stamps/9_route.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/9_route.log $(TOP_FLOW)/reroute.tcl
 
 top-finish: $(TOP_BUILD)/10_final.odb
 
-$(TOP_BUILD)/stamps/10_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/finish.tcl
+$(TOP_BUILD)/stamps/10_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/finish.tcl \
+  flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/trunk_route.tcl
 $(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/9_route.odb $(TOP_BUILD)/stamps/10_final.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/10_final.log $(TOP_FLOW)/finish.tcl
 
 top-eco: $(TOP_BUILD)/11_final.odb
 
 # the last slew and capacitance misses, repaired on the finished database's extracted wires
-$(TOP_BUILD)/stamps/11_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/eco.tcl
+$(TOP_BUILD)/stamps/11_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/eco.tcl \
+  flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/trunk_route.tcl
 $(TOP_BUILD)/11_final.odb: $(TOP_BUILD)/10_final.odb $(TOP_BUILD)/stamps/11_final.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/11_final.log $(TOP_FLOW)/eco.tcl
-
-top-snap: $(TOP_BUILD)/12_final.odb
-
-# supply shapes cut at the keep-out's off-grid edge are moved onto the manufacturing grid; signal wires
-# stay as they are, so the ECO's parasitics stand
-$(TOP_BUILD)/stamps/12_final.sha: STAMP_INPUTS = $(TOP_FLOW)/snap.tcl
-$(TOP_BUILD)/12_final.odb: $(TOP_BUILD)/11_final.odb $(TOP_BUILD)/stamps/12_final.sha
-	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/12_final.log $(TOP_FLOW)/snap.tcl
-	cp $(TOP_BUILD)/11_final.spef $(TOP_BUILD)/12_final.spef
 
 # the DEF is streamed with the partitions' and the SRAMs' own layouts merged in
 TOP_PART_GDS ?= build/salmon_part/6_final.gds
@@ -132,7 +143,7 @@ TOP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_GDS_INPUTS = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/gds/$(m).gds) $(TOP_PART_GDS)
 
-top-gds: $(TOP_BUILD)/12_final.gds
+top-gds: $(TOP_BUILD)/11_final.gds
 
 # the technology file names its LEFs relative to the DEF's folder, or the GDS loses its vias
 $(TOP_BUILD)/klayout.lyt: $(TOP_PART_VIEWS)/salmon_part.lef
@@ -142,20 +153,21 @@ $(TOP_BUILD)/klayout.lyt: $(TOP_PART_VIEWS)/salmon_part.lef
 	  --reference-dir $(TOP_BUILD) --map-files $(TOP_PLATFORM)/sg13g2.map
 
 # the SRAMs' own GDS leaves some of their bit-cell kit empty, and the keep-out's blockages have no layer
-$(TOP_BUILD)/12_final.gds: $(TOP_BUILD)/12_final.odb $(TOP_BUILD)/klayout.lyt $(TOP_GDS_INPUTS)
+$(TOP_BUILD)/11_final.gds: $(TOP_BUILD)/11_final.odb $(TOP_BUILD)/klayout.lyt $(TOP_GDS_INPUTS)
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=salmon_top -rd in_def=$(TOP_BUILD)/12_final.def -rd in_files="$(TOP_GDS_INPUTS)" \
-	  -rd seal_file= -rd out_file=$(TOP_BUILD)/12_final_top.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt \
-	  -rd layer_map=$(TOP_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/12_gds.log 2>&1
-	! grep -v "Matches GDS_ALLOW_EMPTY\|purpose 'BLOCKAGE'\|purpose 'BLK'" $(TOP_BUILD)/12_gds.log | grep -qi 'warn\|error'
-	mv $(TOP_BUILD)/12_final_top.gds $@
+	  klayout -zz -rd design_name=salmon_top -rd in_def=$(TOP_BUILD)/11_final.def -rd in_files="$(TOP_GDS_INPUTS)" \
+	  -rd seal_file= -rd out_file=$(TOP_BUILD)/11_final_top.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd layer_map=$(TOP_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/11_gds.log 2>&1
+	! grep -v "Matches GDS_ALLOW_EMPTY\|purpose 'BLOCKAGE'\|purpose 'BLK'" $(TOP_BUILD)/11_gds.log | grep -qi 'warn\|error'
+	mv $(TOP_BUILD)/11_final_top.gds $@
 
-top-keepout-final: $(TOP_BUILD)/12_final.odb $(TOP_BUILD)/12_final.gds
-	python3 scripts/check_keepout.py $(TOP_BUILD)/12_final.odb
-	python3 scripts/check_keepout.py $(TOP_BUILD)/12_final.gds
+top-keepout-final: $(TOP_BUILD)/11_final.odb $(TOP_BUILD)/11_final.gds
+	python3 scripts/check_keepout.py $(TOP_BUILD)/11_final.odb
+	python3 scripts/check_keepout.py $(TOP_BUILD)/11_final.gds
+	python3 scripts/check_grid.py $(TOP_BUILD)/11_final.odb
 
 # every clock net above the leaves, and each net to a partition's clock pin, on Metal4 and Metal5 under the double rule
-top-trunk: $(TOP_BUILD)/12_final.odb
+top-trunk: $(TOP_BUILD)/11_final.odb
 	mkdir -p $(TOP_BUILD)/reports
 	TRUNK_DB=$< TRUNK_CLOCKS="core_clk reg_clk" openroad -exit -no_init -no_splash scripts/trunk_report.tcl \
 	  > $(TOP_BUILD)/reports/trunks.txt; status=$$?; tail -n 3 $(TOP_BUILD)/reports/trunks.txt; exit $$status

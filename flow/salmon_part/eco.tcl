@@ -1,6 +1,8 @@
 source flow/salmon_part/setup.tcl
+source flow/common/repair_limits.tcl
+source flow/common/trunk_route.tcl
 set ::clock_tree_built 1
-load_stage $build/5_route.odb
+load_stage $build/5_3_route.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,8 +13,8 @@ set_routing_layers -signal Metal2-$top_signal_layer -clock Metal4-$top_signal_la
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
-read_spef -corner slow $build/5_route.spef
-read_spef -corner fast $build/5_route.spef
+read_spef -corner slow $build/5_3_route.spef
+read_spef -corner fast $build/5_3_route.spef
 report_check_types -max_slew -max_capacitance -violators > $reports/5_4_eco_limits_before.txt
 
 # only new and resized cells move
@@ -25,73 +27,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# the sign-off extraction reads slews up to 10% above these wires, and the resizer judges its own estimates
-# rather than them, so every pin within 20% of a limit on the extracted wires gets a buffer beside its driver
-set_max_transition 0.8 [current_design]
-utl::teeStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set limits [utl::teeStringEnd]
-set drivers {}
-foreach line [split $limits "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  set net [get_nets -of_objects [get_pins $name]]
-  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    if {![[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] isBlock]} {
-      dict set drivers [get_full_name $driver] 1
-    }
-  }
-}
-set near 0
-foreach name [dict keys $drivers] {
-  set pin [get_pins $name]
-  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set box [$inst getBBox]
-  insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 -buffer_name eco_drive_$near \
-    -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  incr near
-}
-set_max_transition 1.0 [current_design]
-utl::info FLW 82 "$near drivers near a slew or capacitance limit buffered"
+buffer_near_limits eco_drive
 repair_design -slew_margin 20 -cap_margin 20
 
-# an SRAM output pin whose loads lie more than 150 um away gets a buffer just below it, outside the halo,
-# because the resizer leaves such a pin on the long wire to its own wire buffer (78 fF against 64 at sign-off)
-set reach [expr {150 * $dbu}]
-set buffered 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set far 0
-    set loads {}
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-      set load_box [$load getBBox]
-      if {abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin]) > $reach} {
-        set far 1
-      }
-    }
-    if {!$far} {
-      continue
-    }
-    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 -buffer_name eco_sram_out_$buffered \
-      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - $halo - 4.0}]]
-    incr buffered
-  }
-}
-utl::info FLW 80 "$buffered SRAM outputs buffered at the pin"
+buffer_far_sram_pins $sram output eco_sram_out 150.0 [expr {$halo + 4.0}]
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -118,12 +57,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# every trunk is routed again, because the router drops the parts of a loaded trunk that leave its guides
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set touched $net 1
-  }
-}
 foreach net [dict keys $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -131,6 +64,7 @@ foreach net [dict keys $touched] {
 }
 utl::info FLW 81 "[dict size $touched] nets routed again"
 global_route -end_incremental
+cut_trunk_guides
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -138,13 +72,13 @@ foreach inst [$block getInsts] {
 }
 global_connect
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+route_with_trunks {*}$route_args
 
 # the new nets can break the antenna rule, and each diode round routes its nets again
 set round 0
 while {[check_antennas] && $round < 2} {
-  repair_antennas sg13g2_antennanp -iterations 1 -diode_only
-  detailed_route {*}$route_args
+  repair_antennas_with_trunks
+  route_with_trunks {*}$route_args
   incr round
 }
 set markers [regexp -all -line {^violation type:} [read [set drc [open $reports/5_4_eco_drc.rpt]]]]

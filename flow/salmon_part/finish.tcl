@@ -1,6 +1,6 @@
 source flow/salmon_part/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/5_4_eco.odb
+load_stage $build/5_route.odb
 
 # plain fill only, because the kit's decap cells break M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

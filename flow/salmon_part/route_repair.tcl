@@ -1,6 +1,7 @@
 source flow/salmon_part/setup.tcl
+source flow/common/trunk_route.tcl
 set ::clock_tree_built 1
-load_stage $build/5_3_route.odb
+load_stage $build/5_4_eco.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set block [ord::get_db_block]
 set group [$block findGroup delay_lines]
@@ -13,8 +14,8 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 
 # hold on extracted wires, where the clock arrives up to 0.2 ns apart from the estimate
-read_spef -corner slow $build/5_3_route.spef
-read_spef -corner fast $build/5_3_route.spef
+read_spef -corner slow $build/5_4_eco.spef
+read_spef -corner fast $build/5_4_eco.spef
 foreach corner {slow fast} {
   utl::info FLW 64 [format "routed, %s corner: setup %.3f ns, hold %.3f ns" $corner \
     [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
@@ -34,8 +35,9 @@ repair_antennas sg13g2_antennanp -iterations 3
 # the diodes load their nets, and extracted wires weigh more than the estimate on SRAM inputs
 repair_design -slew_margin 10 -cap_margin 10
 
-# the margin covers the trunks, which are routed again below and moved the clock by up to 0.06 ns
-repair_timing -hold -hold_margin 0.1 -verbose
+# this is the last stage that routes, so hold is repaired on the final clock routes; the trunks keep their
+# wires unless a repair touches them
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -verbose
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
@@ -62,13 +64,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# every trunk is routed again, because the router drops the parts of a loaded trunk that leave its guides
-# and then stops on the broken net (DRT-0206)
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set touched $net 1
-  }
-}
 foreach net [dict keys $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -76,6 +71,7 @@ foreach net [dict keys $touched] {
 }
 utl::info FLW 65 "[dict size $touched] nets routed again"
 global_route -end_incremental
+cut_trunk_guides
 
 # the cells are released once the global router has taken its changes, which would otherwise touch every net
 foreach inst [$block getInsts] {
@@ -84,7 +80,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+route_with_trunks -output_drc $reports/5_route_drc.rpt -verbose 1
 set markers [regexp -all -line {^violation type:} [read [set drc [open $reports/5_route_drc.rpt]]]]
 close $drc
 utl::info FLW 63 "$markers router violations"

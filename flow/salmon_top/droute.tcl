@@ -1,4 +1,5 @@
 source $::env(TOP_FLOW)/stage.tcl
+source flow/common/trunk_route.tcl
 read_corners
 read_db $::env(TOP_BUILD)/7_groute.odb
 source $platform/setRC.tcl
@@ -21,11 +22,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
+cut_trunk_guides
 check_antennas
 estimate_parasitics -global_routing
 report_stage "guides"
 
 # the first two passes of the router take most of its time, so they run in a session of their own and the
 # next one goes on from their wires
-detailed_route -droute_end_iter 1 -output_drc $::env(TOP_BUILD)/8_droute_drc.rpt -verbose 1
+route_with_trunks -droute_end_iter 1 -output_drc $::env(TOP_BUILD)/8_droute_drc.rpt -verbose 1
 write_db $::env(TOP_BUILD)/8_droute.odb

@@ -1,4 +1,6 @@
 source $::env(TOP_FLOW)/stage.tcl
+source flow/common/repair_limits.tcl
+source flow/common/trunk_route.tcl
 read_corners
 read_db $::env(TOP_BUILD)/10_final.odb
 source $platform/setRC.tcl
@@ -28,62 +30,25 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-set_max_transition 0.8 [current_design]
-utl::teeStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set limits [utl::teeStringEnd]
-set_max_transition 1.0 [current_design]
-set drivers {}
-foreach line [split $limits "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
-    if {![[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] isBlock]} {
-      dict set drivers [get_full_name $driver] 1
-    }
-  }
-}
-set near 0
-foreach name [dict keys $drivers] {
-  set pin [get_pins $name]
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-  insert_buffer -load_pins [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] \
-    -buffer_cell sg13g2_buf_4 -buffer_name eco_limit_$near \
-    -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  incr near
-}
-utl::info FLW 82 "$near drivers near a slew or capacitance limit buffered"
+buffer_near_limits eco_limit
+buffer_far_sram_pins RM_IHPSG13_* input eco_sram_in 150.0 8.0
 
-# an SRAM's inputs allow 0.6 ns at the slow corner, and sign-off reads those wires 10% worse than this
-# extraction, so an input whose driver lies more than 150 um away gets its own buffer just below the pin
-set reach [expr {150 * $dbu}]
-set fed 0
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+# this is the last stage that routes, so hold is repaired here on the final clock routes; the margin
+# covers the trunks, which are routed again below and move the clock by a few tens of picoseconds
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.3
+
+# the hold repair leaves a few endpoints, among them the removal check of the core reset synchronizer,
+# so each with setup to spare gets a delay cell at its pin
+set delays 0
+foreach ending [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 50 -endpoint_path_count 1] {
+  set pin [[$ending path] pin]
+  if {[get_property $pin slack_max] < 0.5} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getITermCount] == 0} {
-      continue
-    }
-    set box [$iterm getBBox]
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      set driver_box [$driver getBBox]
-      if {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin]) > $reach} {
-        insert_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -buffer_cell sg13g2_buf_4 \
-          -buffer_name eco_sram_in_$fed \
-          -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 8.0}]]
-        incr fed
-      }
-    }
-  }
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name hold_delay_$delays
+  incr delays
 }
-utl::info FLW 84 "$fed SRAM inputs buffered at the pin"
+utl::info FLW 85 "$delays delay cells at endpoints that hold repair left"
 
 # only the new cells move, and the nets they touch lose their wires
 set nets {}
@@ -100,6 +65,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 global_route -end_incremental
+cut_trunk_guides
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -107,13 +73,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# wires with the wider rule that the router reads rather than routes come out with opens, so the trunks
-# are routed again with the touched nets
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set nets $net 1
-  }
-}
 foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -121,11 +80,11 @@ foreach net [dict keys $nets] {
 }
 utl::info FLW 83 "[dict size $nets] nets routed again"
 set route_args [list -output_drc $::env(TOP_BUILD)/11_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+route_with_trunks {*}$route_args
 set round 0
 while {[check_antennas] && $round < 2} {
-  repair_antennas sg13g2_antennanp -iterations 1 -diode_only
-  detailed_route {*}$route_args
+  repair_antennas_with_trunks
+  route_with_trunks {*}$route_args
   incr round
 }
 

@@ -1,4 +1,6 @@
 source $::env(TOP_FLOW)/stage.tcl
+source flow/common/repair_limits.tcl
+source flow/common/trunk_route.tcl
 read_corners
 read_db $::env(TOP_BUILD)/9_route.odb
 source $platform/setRC.tcl
@@ -28,84 +30,14 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# sign-off's extraction reads slews up to half a nanosecond above these wires on long nets, and the resizer
-# judges its own estimates, so every pin within 20% of a limit on the extracted wires gets a buffer beside its driver
-set dbu [$block getDbUnitsPerMicron]
-set_max_transition 0.8 [current_design]
-utl::teeStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set limits [utl::teeStringEnd]
-set_max_transition 1.0 [current_design]
-set drivers {}
-foreach line [split $limits "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
-    if {![[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] isBlock]} {
-      dict set drivers [get_full_name $driver] 1
-    }
-  }
-}
-set near 0
-foreach name [dict keys $drivers] {
-  set pin [get_pins $name]
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-  insert_buffer -load_pins [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] \
-    -buffer_cell sg13g2_buf_4 -buffer_name eco_drive_$near \
-    -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  incr near
-}
-utl::info FLW 82 "$near drivers near a slew or capacitance limit buffered"
-
-# an SRAM output whose loads lie more than 150 um away gets a buffer just below its pin, outside the halo
-set reach [expr {150 * $dbu}]
-set buffered 0
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set far 0
-    set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] \
-      -filter "direction == input"]
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set load_box [$load getBBox]
-      if {abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin]) > $reach} {
-        set far 1
-      }
-    }
-    if {$far} {
-      insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 -buffer_name eco_sram_out_$buffered \
-        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 8.0}]]
-      incr buffered
-    }
-  }
-}
-utl::info FLW 80 "$buffered SRAM outputs buffered at the pin"
+buffer_near_limits eco_drive
+buffer_far_sram_pins RM_IHPSG13_* output eco_sram_out 150.0 8.0
 
 # sign-off has read setup up to 0.35 ns worse than this extraction, so setup keeps a margin above that
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin 0.4
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.03
-
-# the hold repair leaves a few endpoints, among them the removal check of the core reset synchronizer,
-# so each gets a delay cell at its pin
-set delays 0
-foreach ending [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-  insert_buffer -load_pins [[$ending path] pin] -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name hold_delay_$delays
-  incr delays
-}
 
 set nets {}
 set changed 0
@@ -123,6 +55,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 global_route -end_incremental
+cut_trunk_guides
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -158,25 +91,18 @@ foreach net [$block getNets] {
   }
 }
 
-# the router writes back every net it holds, and wires with the wider rule that it read rather than routed
-# come out with opens, so the clock tree above the leaves is routed again too
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set nets $net 1
-  }
-}
 foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 52 "$changed cells added or resized, $delays of them delay cells, [dict size $nets] nets routed again"
+utl::info FLW 52 "$changed cells added or resized, [dict size $nets] nets routed again"
 set route_args [list -output_drc $::env(TOP_BUILD)/10_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+route_with_trunks {*}$route_args
 set round 0
 while {[check_antennas] && $round < 2} {
-  repair_antennas sg13g2_antennanp -iterations 1 -diode_only
-  detailed_route {*}$route_args
+  repair_antennas_with_trunks
+  route_with_trunks {*}$route_args
   incr round
 }
 

@@ -1,4 +1,5 @@
 source $::env(TOP_FLOW)/stage.tcl
+source flow/common/trunk_guides.tcl
 read_corners
 read_db $::env(TOP_BUILD)/6_cts.odb
 source $platform/setRC.tcl
@@ -99,6 +100,7 @@ global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/7_conges
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -diode_only
 check_antennas
 global_connect
+cut_trunk_guides
 write_db $::env(TOP_BUILD)/7_groute.odb
 
 estimate_parasitics -global_routing
