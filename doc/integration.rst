@@ -1,58 +1,423 @@
 Integration notes
 =================
 
-Salmon-EDU is delivered as one hard macro, ``salmon_top``, with the four ``salmon_part`` partitions placed inside it. The receiver carries two copies, each serving eight APD channels. This document lists what chip integration needs beyond the interface document.
+Salmon-EDU is delivered as one hard macro, ``salmon_top``, of 5394.24 by 1253.06 um. The four ``salmon_part`` partitions stand in a row along its south edge at x = 43.68, 1377.60, 2711.52 and 4045.44 um (y = 40.32 um, all in orientation R0), and the strip along the north edge holds the top's logic, the report buffer and the offset-code table. The receiver carries two copies of the macro, each serving eight APD channels. Ports, registers and report formats are given in the interface document, and this document gives what chip integration needs beyond it.
+
+Figures name the run of the run table (``runs/index.rst``) that made them. The current figures come from run 8 (partition) and run 9 (top), and they will be replaced by those of the release run.
 
 Views
 -----
 
-``make views`` collects the hand-off views of both levels under ``build/views/``.
+``make views`` builds the hand-off views of both levels under ``build/views/salmon_top/`` and ``build/views/salmon_part/`` from the signed-off databases (``build/salmon_top/11_final`` and ``build/salmon_part/6_final``). Nothing under ``build/`` is committed, so the views are rebuilt from the checkout.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``salmon_top``
-     - ``salmon_part``
+     - ``salmon_top`` file
+     - corner or mode
+     - how it is made
    * - layout
-     - GDS with the partitions and SRAMs merged
-     - GDS
+     - ``salmon_top.gds``
+     - all
+     - the final DEF streamed by KLayout with the layouts of the partitions, the SRAMs and the kit's cells merged in
    * - abstract
-     - LEF
-     - LEF, supply pins on TopMetal1
+     - ``salmon_top.lef``
+     - all
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
    * - timing
-     - Liberty at slow, typical and fast, each written with only its corner loaded
-     - the same
+     - ``salmon_top_slow.lib``, ``salmon_top_typ.lib``, ``salmon_top_fast.lib``
+     - slow, typical, fast, ``func`` mode
+     - ``flow/views.tcl`` with ``flow/common/timing_model.tcl``, one OpenROAD session a corner with only that corner's libraries loaded, on the final layout's parasitics
    * - netlist
-     - Verilog, partitions as instances
-     - Verilog
+     - ``salmon_top.v``
+     - all
+     - ``write_verilog`` of the final database without fill cells, with the partitions and SRAMs as instances
    * - parasitics
-     - SPEF from the flow's extraction with the kit's nominal rules (sign-off extracts its own at each corner)
-     - the same
+     - ``slow_1p08V_125C.spef``, ``fast_1p32V_m40C.spef``
+     - slow (max RC), fast (min RC)
+     - sign-off's own extraction of the final layout at each corner
    * - constraints
-     - SDC of the ``func`` and ``shift`` modes, written out resolved from ``constraints/salmon_top.sdc`` and ``constraints/grade1.tcl`` with the port budgets taken from the routed tree (the ``shift`` mode also holds the reset ports inactive, ``constraints/salmon_top_shift.sdc``)
-     - the same from ``constraints/salmon_part.sdc``
+     - ``salmon_top_func.sdc``, ``salmon_top_shift.sdc``
+     - ``func``, ``shift``
+     - ``constraints/salmon_top.sdc`` with ``constraints/grade1.tcl`` (and ``constraints/salmon_top_shift.sdc`` for ``shift``), read on the routed database at the slow corner and written out resolved, so that each port budget holds the routed tree's reference
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), with the SRAMs' fast views at -55 C. Setup is closed at the slow corner and hold at the slow and fast corners, with the Grade 1 derates and uncertainty of the timing-constraints document.
+The partition's views have the same kinds and names with ``salmon_part`` in place of ``salmon_top``. Its GDS and netlist are those of its final database. Its LEF and Liberty are the ones the top was built on, written by ``flow/salmon_top/abstract.tcl`` with ``flow/common/timing_model.tcl``, one session a corner, on sign-off's parasitics of the partition at that corner. Its SDC comes from ``constraints/salmon_part.sdc``. The top's GDS holds the partitions' layout, but its netlist instantiates ``salmon_part``, so a gate-level simulation or a flat timing run of the chip reads the partition's netlist and SPEF beside the top's.
 
-Placement in the chip
----------------------
+The Liberty models set the source latency to 0 and carry the clock tree's insertion delay in their arcs. Their setup and hold values are timed again with the Grade 1 derates in force, because the level above cannot derate a check arc. Their delay arcs are not derated, so the chip's derates apply to them. The port budgets are left out of the models.
 
-The macro's pins sit on fixed edges: ADC samples on the south edge, each partition's 32 sample pins directly under it, the fire strobes on the east edge, the report stream and the core clock and reset near the middle of the north edge, and the register port with the scan and test pins on the west edge. The ADC path inside the macro is a port buffer and a short wire into each partition's input register, so the ADC's own budget of 3.4 ns must hold at the pins.
+.. list-table::
+   :header-rows: 1
 
-The northeast corner of the macro is kept free for the chip's process and temperature monitor: a square with a side of one fifth of the macro's height, with no cells and no shapes below TopMetal1. The monitor may be placed there and routed on TopMetal1 and TopMetal2.
+   * - corner
+     - standard cells
+     - SRAMs
+     - parasitics
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - max RC
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - min RC
+
+Sign-off times setup, hold and the electrical limits at every corner, with the Grade 1 derates and uncertainty of the timing-constraints document (late cells 1.1235, early cells 0.95, nets 1.05 and 0.95, setup uncertainty 0.25 ns, hold uncertainty 0.05 ns). Setup is closed at the slow corner and hold at the fast corner. Power and IR drop are taken at the typical corner. The kit's extraction rules are nominal only, so sign-off's max and min RC are the nominal capacitance scaled by 1.12 and 0.88.
+
+Pins
+----
+
+Every signal pin is a 0.2 by 0.72 um shape at the outline, on Metal2 on the north and south edges and on Metal3 on the west and east edges. The macro has 305 pins, VDD and VSS among them. Positions are the pin centres in the macro's coordinates, read from run 9's LEF. A bus with a step runs in bit order from its first position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - count
+     - position (um)
+   * - south
+     - Metal2
+     - ``adc_data[32p+31:32p]`` under ``u_part``\ *p*, bits 15:0 of each group at the west end
+     - 128
+     - x 379.20 to 393.60 and 983.04 to 997.44 under ``u_part0``, the same plus 1333.92 for each further partition, step 0.96
+   * - south
+     - Metal2
+     - ``adc_valid``
+     - 1
+     - x 2697.12
+   * - north
+     - Metal2
+     - ``rpt_ready``, ``rpt_valid``, ``rpt_data[63:0]``
+     - 66
+     - x 2387.52 to 2699.52, step 4.8
+   * - north
+     - Metal2
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - x 2714.88 and 2724.48
+   * - west
+     - Metal3
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_ack``
+     - 5
+     - y 1232.70 down to 1222.62, step 2.52
+   * - west
+     - Metal3
+     - ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
+     - 80
+     - y 1220.10 down to 1021.02, step 2.52
+   * - west
+     - Metal3
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+     - y 1018.50 down to 975.66, step 2.52
+   * - east
+     - Metal3
+     - ``fire_shot_start``, ``fire_strobe[0]``, ``fire_strobe[1]``
+     - 3
+     - y 994.14, 989.94 and 985.74, below the keep-out
 
 Supply
 ------
 
-The macro's supply pins are VDD and VSS on TopMetal2 stripes. Signals use Metal1 to TopMetal1. The static IR-drop limit of 3% per rail is shared as 1.5% inside the macro (the top level) and 1.5% inside each partition, so the chip's grid must deliver the supply to the TopMetal2 pins with no further drop allowance.
+The macro has one supply, VDD at 1.2 V nominal and VSS, and the SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to VDD inside it.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``core_clk`` (118 MHz) and ``reg_clk`` (50 MHz) are asynchronous to each other, and the macro synchronizes every crossing itself. Both resets are asserted asynchronously and released inside the macro through their own synchronizers. The reset behaviour of each domain is given in the specification. In scan shift both clocks run at 20 MHz, and ``test_mode`` holds the resets inactive from the pins.
+   * - level
+     - supply pins
+     - layer
+     - shapes
+   * - ``salmon_top``
+     - VDD, VSS
+     - TopMetal2, horizontal stripes 4 um wide, 75.6 um pitch, each VDD stripe 10 um above its VSS stripe (the lowest VSS stripe at y 14.94 to 18.94 um)
+     - 17 each. Thirteen pairs run from x 5.28 to 5388.96 um, and the four northern pairs end at x 5141.625 um, short of the keep-out
+   * - ``salmon_part``
+     - VDD, VSS
+     - TopMetal1, vertical stripes 2.2 um wide
+     - 34 each, joined to the top's TopMetal2 stripes inside the macro
 
-Test
+The static IR-drop limit of the block is 3%. Because the drops of the two levels add, the requirements give each level 1.5% (``ir_drop_pct`` in ``signoff/salmon_part.limits.toml`` and ``signoff/salmon_top.limits.toml``). Each level is analysed statically with ideal supplies at the level's supply pins and the workload's power at the typical corner, and the table gives the worse rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - measured
+     - worse rail
+     - run
+   * - ``salmon_part``
+     - 1.5%
+     - 0.068% (0.81 mV)
+     - VSS
+     - 8
+   * - ``salmon_top``
+     - 1.5%
+     - 0.119% (1.43 mV)
+     - VSS
+     - 9
+   * - sum
+     - 3%
+     - 0.187%
+     -
+     - 8, 9
+
+The two shares take the whole 3%, so the block's requirement leaves no allowance for a drop in the chip's grid ahead of the TopMetal2 pins. The whole block takes 151.06 mW on the workload (run 9).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge, layer
+     - ``func``
+     - ``shift``
+     - registers
+   * - ``core_clk``
+     - north, Metal2
+     - 118 MHz (8.474 ns)
+     - 20 MHz (50 ns)
+     - everything except the register-port front end
+   * - ``reg_clk``
+     - west, Metal3
+     - 50 MHz (20 ns)
+     - 20 MHz (50 ns)
+     - register-port front end and scan chain 7
+
+The two clocks are asynchronous to each other, and the macro synchronizes every crossing itself. The insertion delay is the mean clock arrival at the top's registers (1,978 on ``core_clk``, 91 on ``reg_clk``) with the final layout's parasitics. The range of the arrivals is given in parentheses. The partitions' registers sit a further 1.99 ns (slow), 1.23 ns (typical) or 0.81 ns (fast) behind the partition's clock pin (run 8), which the partition's Liberty carries in its arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+     - run
+   * - ``core_clk``
+     - 3.431 (3.128 to 3.589)
+     - 2.215 (2.000 to 2.316)
+     - 1.545 (1.392 to 1.623)
+     - 9
+   * - ``reg_clk``
+     - 1.341 (1.320 to 1.403)
+     - 0.844 (0.830 to 0.885)
+     - 0.571 (0.561 to 0.600)
+     - 9
+
+Inside both levels the clock trunks (every clock net above the leaves, and every net to a partition's ``core_clk`` pin) carry the non-default rule ``clock_double``, which doubles the minimum width and spacing on Metal4 and Metal5 (0.4 um width, 0.42 um spacing). A trunk must run on Metal4 and Metal5 and may use Metal1 to Metal3 only within 6 um of one of its pins. ``scripts/trunk_report.tcl`` (``make part-trunk``, ``make top-trunk``) checks both rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - trunk nets
+     - on the rule
+     - stretches below Metal4 past pin access
+     - result
+     - run
+   * - ``salmon_part``
+     - 205
+     - 205
+     - 81 on 39 nets
+     - fails
+     - 8
+   * - ``salmon_top``
+     - 210
+     - 210
+     - 88 on 53 nets (25 on Metal2, 63 on Metal3)
+     - fails
+     - 9
+
+Port timing
+-----------
+
+A port budget is the delay outside the macro. It is counted from the mean clock arrival at the macro's own registers (``at_mean_arrival`` in ``constraints/salmon_top.sdc``), which is the insertion delay given under Clocks. An input budget runs from the launching edge at that instant to the pin, and an output budget from the pin to the capturing edge at that instant. The chip's registers on these paths must therefore be clocked at about the macro's insertion delay, or the difference comes out of the budget. The port registers of the macro lie within 0.19 ns of the mean on ``core_clk`` and 0.06 ns on ``reg_clk`` at the slow corner (run 9). Every minimum delay is 0 ns from the same reference. Every input is driven by ``sg13g2_buf_2`` and every output carries 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget in ``func``
+   * - ``adc_data``, ``adc_valid``
+     - ``core_clk``
+     - 3.4 ns in
+   * - ``fire_strobe``, ``fire_shot_start``
+     - ``core_clk``
+     - 3.8 ns out
+   * - ``rpt_data``, ``rpt_valid``, ``rpt_ready``
+     - ``core_clk``
+     - 4.2 ns in and out
+   * - ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``, ``reg_ack``
+     - ``reg_clk``
+     - 9.0 ns in and out
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 40% of the period
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 40% of the period
+
+In ``shift`` mode every budget is 40% of the 50 ns period. Inside the macro the ADC path is a port buffer and a short wire into each partition's input register, so the ADC's budget of 3.4 ns must hold at the pins. The derivation of every budget is in the timing-constraints document, section Port budgets.
+
+Sign-off slack of each level in ``func`` mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - hold, typical (ns)
+     - hold, fast (ns)
+     - run
+   * - ``salmon_part``
+     - +1.053
+     - +0.034
+     - +0.014
+     - +0.0001
+     - 8
+   * - ``salmon_top``
+     - +0.062
+     - +0.251
+     - +0.104
+     - +0.022
+     - 9
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge, layer
+     - synchronized into
+     - clears
+   * - ``core_rst_n``
+     - north, Metal2
+     - ``core_clk`` (``u_core_reset_sync``), and ``reg_clk`` for the register bridge (``u_core_reset_reg_sync``)
+     - the core, with the partitions, as given in the specification, section Resets
+   * - ``reg_rst_n``
+     - west, Metal3
+     - ``reg_clk`` (``u_reg_reset_sync``)
+     - ``reg_ack``, ``reg_rdata`` and the front end's acceptance of ``reg_req``
+
+Both resets are active low and asserted asynchronously. Each is released by a two-stage synchronizer, so the release takes effect at the second rising edge of the domain's clock after the pin rises, and the clock must run for it. In each partition channel the datapath clock gate takes the release one ``core_clk`` edge later again, from the channel's release stage.
+
+The two resets need no order between them. At power-up both must be asserted, because only both together clear the front end's request and done synchronizer. Either can then be asserted and released alone, with the results given in the specification, section Resets. A register access made while only ``core_rst_n`` is asserted is performed and acknowledged once the core is out of reset, and ``reg_req`` is ignored while ``reg_rst_n`` is asserted. In test mode (``test_mode`` = 1) the synchronizers are bypassed and the tester must hold both resets inactive while it shifts.
+
+Scan
 ----
 
-The macro has full scan with eight chains between ``scan_in`` and ``scan_out``. Chains 0 to 3 pass through the four partitions in turn (about 2,800 flip-flops each), chains 4 to 6 hold the top's ``core_clk`` flip-flops (about 660 each) and chain 7 its ``reg_clk`` flip-flops (43), which shift on ``reg_clk``. ``scan_en`` and ``test_mode`` are 0 in functional operation. The SRAMs' BIST ports are tied inactive.
+The macro has full scan with muxed scan flip-flops in eight chains. A chain never mixes clock domains. ``scan_en`` and ``test_mode`` are 1 during shift and 0 in functional operation. Both clocks shift at 20 MHz. The SRAMs' BIST ports are tied inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - from, to
+     - contents
+     - shift clock
+     - length (run 9)
+   * - 0 to 3
+     - ``scan_in[k]``, ``scan_out[k]``
+     - chain *k* of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn
+     - ``core_clk``
+     - 2800, 2800, 2800, 2796
+   * - 4 to 6
+     - ``scan_in[k]``, ``scan_out[k]``
+     - the top's ``core_clk`` flip-flops
+     - ``core_clk``
+     - 660, 660, 658
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - the top's ``reg_clk`` flip-flops
+     - ``reg_clk``
+     - 91
+
+Every chain shifted through the final netlists of runs 8 and 9 (``scripts/scan_shift.sh``, ``make scan-shift``), with all 13,265 scan flip-flops on a chain. The partition's chains were 700, 700, 700 and 699 long. The current RTL adds a reset release stage to each channel, so each partition gains 2 flip-flops and chains 0 to 3 grow by 8 between them. Their exact lengths will come from the next run.
+
+Keep-out
+--------
+
+The northeast corner of the macro is kept free for the chip's process and temperature monitor. It is a square whose side is one fifth of the macro's height, rounded up to the 5 nm manufacturing grid (``flow/salmon_top/floorplan.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value (um)
+   * - side
+     - 250.615
+   * - x
+     - 5143.625 to 5394.240
+   * - y
+     - 1002.445 to 1253.060
+
+Inside the square the macro has no rows, cells, supply stripes or pins, and no shape on any layer below TopMetal1. ``scripts/check_keepout.py`` checks the routed database and the GDS for these, and also that a hard placement blockage and Metal1 to Metal5 routing blockages cover the square. The monitor may be placed there, and only TopMetal1 and TopMetal2 (with TopVia2 between them) may cross the square. In run 9's routed database no wire of the macro lies in the square on any layer.
+
+Run 9 was built on a side of 250.612 um, taken before the rounding, whose edges fell off the grid. The release run is built on the rounded square.
+
+The LEF of ``make views`` obstructs every layer from Metal1 to TopMetal2 over the whole outline, the square included. The chip's placer and router will therefore keep the monitor and its wires out of the square unless the obstruction is cut back there.
+
+Verification status
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - ``signoff run signoff/salmon_part.toml``
+     - SIGNOFF PASS, 29 passed
+     - 8
+   * - ``signoff run signoff/salmon_top.toml``, with the partition's sign-off read by its ``levels`` check
+     - SIGNOFF PASS, 30 passed
+     - 9
+   * - sign-off DRC of each level (862 KLayout rules)
+     - 0 violations
+     - 8, 9
+   * - sign-off LVS of the partition (67,561 instances, 27,228 nets, 261 ports)
+     - passes
+     - 8
+   * - sign-off LVS of the top (125,249 instances, 16,592 nets, 305 ports)
+     - passes
+     - 9
+   * - keep-out, routed database and GDS (``make top-keepout-final``)
+     - passes
+     - 9
+   * - scan shift of every chain (``make scan-shift``)
+     - passes
+     - 9
+   * - four-state reset simulation (``make xcheck``)
+     - passes
+     - RTL of run 9
+   * - trunk report (``make part-trunk``, ``make top-trunk``)
+     - fails at both levels
+     - 8, 9
+   * - flat timing across the hierarchy (``make flat-timing``)
+     - fails, slow setup -0.308 ns and fast hold -0.095 ns
+     - 9
+
+The flat setup miss runs from the top's core reset synchronizer through ``u_part2/core_rst_n`` to a channel's clock gate, and the release stage in the current RTL is the change made for it. The flat hold miss runs from ``rpt_ready`` into the report buffer, where the flat run takes the port budget's reference from the whole design's mean clock arrival rather than the top's. Both misses and the trunk report are listed in ``signoff/pending``.
+
+These were not run or not checked:
+
+- The flow's own LVS (``make lvs`` of ORFS) does not run as installed, because the platform leaves ``KLAYOUT_LVS_FILE`` unset. It is not used, and sign-off's LVS is the check of record.
+- At the top, DRC and LVS treat the partitions and the SRAMs as black boxes. The partition is checked by its sign-off run, and the SRAMs are the kit's layouts.
+- Sign-off's DRC does not check metal density.
+- The IR drop is static only, and the chip's grid is not part of it.
+- The passing runs were made stage by stage, not by one ``make signoff`` from a clean checkout.
+- The views in ``build/views/`` were made from run 9's final database and still hold one SPEF from the flow's extraction instead of sign-off's two corners.

@@ -228,6 +228,39 @@ Each reset is asserted asynchronously and released through its own synchronizer 
 
 No port accepts a transfer while the logic behind it is in reset: ``rpt_valid`` is low, ``reg_ack`` is low, and ``adc_data`` is ignored.
 
+Each channel's datapath clock gate is held open while the partition's ``core_rst_n`` is asserted, so that the datapath registers with a reset are cleared from any power-up state. The reset term of the gate's enable comes from a release stage in the channel (``release_q``), a flip-flop on the ungated ``core_clk`` that the reset clears asynchronously and that rises at the first edge after the release. Assertion therefore opens the gate at once, while the release reaches the gate one cycle after the rest of the partition, from a flip-flop near the gate rather than through the reset tree. The datapath clock thus runs at the first edge after the release as well. That edge changes no output, because the registers that start an evaluation are still clear at it and no entry can be emitted. Each channel has its own stage, which synthesis keeps apart from the other channel's so that it can be placed beside its gate. In ``test_mode`` the stage is bypassed and the enable takes ``core_rst_n`` directly, so that scan keeps control of the gate. The candidate queue and waveform capture gates take their enables from registers only and have no reset term.
+
+Release of the core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core leaves reset a fixed number of ``core_clk`` edges after ``core_rst_n`` rises. Edges are counted from edge 1, the first rising edge of ``core_clk`` at which ``core_rst_n`` is high. The table gives the earliest case, in which the register-port front end has already raised its request to the core before ``core_rst_n`` rises, for example because ``reg_req`` was accepted while the core was in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` edge
+     - event
+   * - 1
+     - the first stage of the core reset synchronizer is set
+   * - 2
+     - the second stage is set, and the core logic is out of reset after this edge
+   * - 3 and 4
+     - the request synchronizer carries the pending request into the core
+   * - 5
+     - the core accepts the access and samples the holding registers
+   * - 6
+     - the access is performed: a write takes effect, read data is held and done rises
+   * - 7 to 9
+     - the burst generator reads code entry 0, if the access set ``CTRL.run``
+   * - 10
+     - the sequencer starts the first shot
+   * - 11
+     - ``fire_shot_start`` rises and stays high until edge 12
+
+The core therefore accepts its first register access at edge 5 at the earliest and performs it at edge 6. A request that the front end raises later reaches the core through the same two synchronizer stages, so its access comes later by an amount that depends on the phase of ``reg_clk``. If the first access writes ``CTRL.run`` = 1, the first shot starts in the cycle from edge 11 to edge 12, five edges after the write, and its pulses and window follow from that cycle as given in the shot timing. The acknowledge of the access reaches ``reg_ack`` through the done synchronizer and can come after ``fire_shot_start``.
+
+In ``test_mode`` the synchronizer is bypassed and these edge counts do not apply.
+
 Clocks, clock gating and scan
 -----------------------------
 
@@ -236,6 +269,8 @@ Clocks, clock gating and scan
 ``reg_ack`` changes only on ``reg_clk`` edges, except that ``reg_rst_n`` clears it. The core reset never reaches ``reg_ack``, the front end's request, the holding registers or the done synchronizer, because the requester can be running during a core reset. An access whose done has not reached the front end when the core reset comes is performed again once the core is out of reset, and acknowledged then. The core's read-data register has no reset, so an acknowledge already in flight carries the data that was read.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``salmon_clock_gate`` wrapper, with ``scan_en`` on the test enable. They gate each channel's datapath from the delay line to the queues outside windows and their 12-cycle tails and while the channel is disabled, the waveform capture register outside the capture, and the packer while it is idle. The baseline tracker is never gated.
+
+Every clock net above the leaves, and every top net to a partition's clock pin, is a trunk. A trunk is routed at twice the minimum width and spacing on Metal4 and Metal5 and leaves those layers only within 6 um of one of its pins. The detailed router follows neither its guides nor the clock layer range, so each detailed route first routes the trunks alone, with Metal2 and Metal3 blocked outside a 2 um window around each trunk pin, and then routes the other nets with the trunks held fixed. A last pass with the trunks free clears any conflict that the fixed trunks leave. The trunk report checks the rule on each level's final database.
 
 Full scan uses muxed scan flip-flops. Chains never mix clock domains, and no chain ends on a synchronizer's first stage. Each partition has four chains. At the top, ``scan_in[k]`` for ``k`` = 0 to 3 passes through chain ``k`` of ``u_part0`` to ``u_part3`` in turn and then to ``scan_out[k]``. Chains 4 to 6 hold the top's ``core_clk`` flip-flops and chain 7 its ``reg_clk`` flip-flops.
 
@@ -297,9 +332,66 @@ The planned size is therefore corrected to about 25,000 placed cells per partiti
 Floorplan
 ---------
 
-The partition's core is sized from the first synthesis at 52% utilization (cells and SRAMs over the core), near 3:2: 293,750 um2 of cells and 279,542 um2 of SRAM give 1285.92 by 858.06 um (synthesis of the RTL frozen at ``6840ae9``, runs 7 and 8). The three SRAMs form a stack in the northeast. ``u_wave_buffer0`` sits at the north edge with its pins facing south, ``u_wave_buffer1`` is flipped below it so that the two face each other across an 80 um pin channel, and ``u_cand_list`` sits below with its pins facing south into the merge and packing logic. The northwest part holds the north-edge pins, the read ports and the sampled settings. The delay lines and their selectors are held in a band along the south edge, channel 0 to the west and channel 1 to the east above their own ``adc_data`` pins, at least 60 um from any SRAM halo, so they keep Metal1 to Metal4 to themselves. Signals use Metal1 to Metal5. The grid has Metal1 rails, vertical TopMetal1 stripes and horizontal Metal5 stripes that also cross the SRAMs' Metal4 supply bars, and the partition's supply pins are on TopMetal1.
+The partition's core is sized from the first synthesis at 52% utilization (cells and SRAMs over the core), near 3:2: 293,750 um2 of cells and 279,542 um2 of SRAM give 1285.92 by 858.06 um (synthesis of the RTL frozen at ``6840ae9``, runs 7 and 8). The outline was fixed at that freeze, so later netlists keep it: the die is 1305.12 by 880.74 um (1,149,471 um2 against the goal of 1,150,000), and the top's die 6,759,271 um2 against 6,760,000. The three SRAMs form a stack in the northeast. ``u_wave_buffer0`` sits at the north edge with its pins facing south, ``u_wave_buffer1`` is flipped below it so that the two face each other across an 80 um pin channel, and ``u_cand_list`` sits below with its pins facing south into the merge and packing logic. The northwest part holds the north-edge pins, the read ports and the sampled settings. The delay lines and their selectors are held in a band along the south edge, channel 0 to the west and channel 1 to the east above their own ``adc_data`` pins, at least 60 um from any SRAM halo, so they keep Metal1 to Metal4 to themselves. Signals use Metal1 to Metal5. The grid has Metal1 rails, vertical TopMetal1 stripes and horizontal Metal5 stripes that also cross the SRAMs' Metal4 supply bars, and the partition's supply pins are on TopMetal1.
 
-The top's die is 5394.24 by 1253.06 um. The four partitions stand in a row along the south edge, 28.8 um apart and in the same orientation, each directly above its 32 ADC pins. The strip along the north edge holds the top's logic, the report buffer and the offset-code table, with the register port's pins on the west edge and the report pins near the middle of the north edge. The northeast keep-out for the process and temperature monitor is a square of 250.6 um (one fifth of the die height) with no rows, cells, stripes or routing below TopMetal1, and the fire outputs leave on the east edge just below it. The top grid has Metal1 rails in the strip, TopMetal1 and TopMetal2 stripes, TopMetal2 joined to each partition's TopMetal1 pins, and a Metal5 macro grid over both top SRAMs with stripes over their ``VDD!`` and ``VDDARRAY!`` bands.
+The top's die is 5394.24 by 1253.06 um. The four partitions stand in a row along the south edge, 28.8 um apart and in the same orientation, each directly above its 32 ADC pins. The strip along the north edge holds the top's logic, the report buffer and the offset-code table, with the register port's pins on the west edge and the report pins near the middle of the north edge. The northeast keep-out for the process and temperature monitor is a square of 250.615 um (one fifth of the die height, rounded up to the 5 nm manufacturing grid, so that its edges and the stripes that end at it lie on the grid) with no rows, cells, stripes or routing below TopMetal1, and the fire outputs leave on the east edge just below it. The top grid has Metal1 rails in the strip, TopMetal1 and TopMetal2 stripes, TopMetal2 joined to each partition's TopMetal1 pins, and a Metal5 macro grid over both top SRAMs with stripes over their ``VDD!`` and ``VDDARRAY!`` bands.
+
+Strip height
+~~~~~~~~~~~~
+
+The north strip is 332 um high (``strip_height`` in ``flow/salmon_top/floorplan.tcl``). Above the partitions, which are placed at y = 40.32 um and are 880.74 um high (``salmon_part.lef``, 1305.12 by 880.74 um), it sets the die height of 1253.06 um. Two stacks must fit in the strip. The taller is the column under the report buffer, where the report path's logic lies between the buffer and the partitions. The other is the east end, where the keep-out must end above the easternmost partition.
+
+The column under the report buffer is built up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - height (um)
+     - source
+   * - partition top to the first strip row, a 4 um halo on the 3.78 um row grid
+     - 5.04
+     - ``cut_rows`` in ``floorplan.tcl``, first strip row at y = 926.10 um
+   * - logic rows, 46 rows
+     - 173.88
+     - derived below
+   * - SRAM halo, which also serves as the pin channel
+     - 4.00
+     - ``srams`` grid in ``pdn.tcl`` and ``cut_rows`` in ``floorplan.tcl``
+   * - report buffer, ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 118.78
+     - SRAM LEF, 784.48 by 118.78 um
+   * - report buffer to the north die edge
+     - 10.00
+     - ``sram_y`` in ``floorplan.tcl``
+   * - total
+     - 311.70
+     -
+
+The code table (``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 by 118.78 um) has the same height, so both SRAMs stand in one row.
+
+The logic rows follow from the placer's density target of 0.6 (``global_placement -density 0.6`` in ``flow/salmon_top/place.tcl``). In run 9's placement (``build/salmon_top/5_place.odb``) the strip holds 242,816 um2 of cells. Of these, 117,557 um2 lie below the SRAM halo between the westmost report pin (x = 2387.42 um) and the east edge of the report buffer (x = 3519.94 um), a column 1132.52 um wide. At 0.6 they need 117,557 / (0.6 × 1132.52) = 173.0 um of rows, which is rounded up to 46 rows. Spread over the whole core width of 5383.68 um, all the strip's cells would need only 75 um, so the column and not the total area sets the height.
+
+The SRAMs' signal pins (346 on the report buffer, 186 on the code table) are Metal2 pins on their south edge, facing the logic rows. No channel is kept free below the halo, because the pins are reached on Metal2 from the rows below and their fan-out runs on the horizontal layers above the rows. That fan-out is part of the routing figure below.
+
+The report path's routing is measured on run 9's final database (``build/salmon_top/11_final.odb``). Between the partitions and the buffer, 549 horizontal Metal3 and Metal5 segments cross the west edge of the report buffer (x = 2735.46 um), with 16 more on Metal2 and Metal4. On 0.42 um tracks on both layers they take 549 × 0.42 / 2 = 115.3 um. That is 59% of the tracks in the 194.18 um band that 332 um leaves, and it would be 66% of the 173.88 um band at the minimum height. The routing therefore fits within the logic rows and adds no height. Note that the router has not been run at 66%.
+
+The keep-out is a square whose side is a fifth of the die height, so its lower edge lies at 0.8 H, with H = 921.06 + s the die height for a strip height s. It must clear the top of the partitions (y = 921.06 um) by the band of the fire pins, which leave the east edge on Metal3 from 8 um below the keep-out in steps of 4.2 um. The lower edge of the lowest pin is 16.81 um below the keep-out (``floorplan.tcl``, run 9). From 0.8 (921.06 + s) ≥ 921.06 + 16.81 follows s ≥ 251.28 um. Rounding the side up to the 5 nm manufacturing grid changes this by less than 0.01 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stack
+     - minimum strip height (um)
+     - margin to 332 um (um)
+   * - column under the report buffer
+     - 311.70
+     - 20.30
+   * - keep-out above the easternmost partition
+     - 251.28
+     - 80.72
+
+The minimum strip height is therefore 311.70 um, set by the report path's logic under the report buffer, and 332 um leaves a margin of 20.30 um (6.1%). At 332 um the column holds 51 rows below the SRAM halo, so its logic can grow by 11% before it exceeds the density target. The keep-out's lower edge (y = 1002.445 um) is then 81.39 um above the partitions.
 
 The static IR-drop limit of 3% is shared as 1.5% for the partition and 1.5% for the top, because their drops add.
 
@@ -309,3 +401,11 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``6840ae9``. It was first frozen at ``154e6d8``, whose last RTL change lets the channel's datapath clock run in reset. The register bridge and the shot sequencer changed at ``6840ae9`` for findings 13 to 18 of the design review, each with a directed run that failed before the change where the design could show the case. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - Reset release stage in each channel ahead of its datapath clock gate, and ``test_mode`` read by the partition for its bypass (section Resets)
+     - Flat timing of both final netlists at the slow corner (run 9) misses setup by -0.308 ns from the top's core reset synchronizer (``u_core_reset_sync.stage2_q``) through ``u_part2/core_rst_n`` and the partition's reset tree to ``u_part2/u_channel0.u_clock_gate.u_cell/GATE``, the clock gating check of the channel's gate. The reset term of ``gate_enable`` had to cross the top's reset buffering and the partition's reset tree in one cycle to a gate whose clock arrives early. The partition's Liberty model does not show the path at the top.
