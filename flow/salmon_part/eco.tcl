@@ -1,6 +1,6 @@
 source flow/salmon_part/setup.tcl
 source flow/common/repair_limits.tcl
-source flow/common/trunk_route.tcl
+source flow/common/trunk_guides.tcl
 set ::clock_tree_built 1
 load_stage $build/5_3_route.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
@@ -57,6 +57,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# every trunk is routed again, because the router drops the parts of a loaded trunk that leave its guides
+# and then stops on the broken net (DRT-0206)
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set touched $net 1
+  }
+}
 foreach net [dict keys $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -72,13 +79,13 @@ foreach inst [$block getInsts] {
 }
 global_connect
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1]
-route_with_trunks {*}$route_args
+detailed_route {*}$route_args
 
 # the new nets can break the antenna rule, and each diode round routes its nets again
 set round 0
 while {[check_antennas] && $round < 2} {
-  repair_antennas_with_trunks
-  route_with_trunks {*}$route_args
+  repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+  detailed_route {*}$route_args
   incr round
 }
 set markers [regexp -all -line {^violation type:} [read [set drc [open $reports/5_4_eco_drc.rpt]]]]

@@ -1,5 +1,4 @@
 source flow/salmon_part/setup.tcl
-source flow/common/trunk_route.tcl
 set ::clock_tree_built 1
 load_stage $build/5_2_route.odb
 set reports $build/reports
@@ -7,7 +6,7 @@ file mkdir $reports
 set_routing_layers -signal Metal2-$top_signal_layer -clock Metal4-$top_signal_layer
 
 # the router picks up the wires of its first passes and repairs until it is clean
-route_with_trunks -output_drc $reports/5_3_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/5_3_route_drc.rpt -verbose 1
 set markers [regexp -all -line {^violation type:} [read [set drc [open $reports/5_3_route_drc.rpt]]]]
 close $drc
 utl::info FLW 63 "$markers router violations"

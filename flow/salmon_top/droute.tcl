@@ -1,5 +1,5 @@
 source $::env(TOP_FLOW)/stage.tcl
-source flow/common/trunk_route.tcl
+source flow/common/trunk_guides.tcl
 read_corners
 read_db $::env(TOP_BUILD)/7_groute.odb
 source $platform/setRC.tcl
@@ -29,5 +29,5 @@ report_stage "guides"
 
 # the first two passes of the router take most of its time, so they run in a session of their own and the
 # next one goes on from their wires
-route_with_trunks -droute_end_iter 1 -output_drc $::env(TOP_BUILD)/8_droute_drc.rpt -verbose 1
+detailed_route -droute_end_iter 1 -output_drc $::env(TOP_BUILD)/8_droute_drc.rpt -verbose 1
 write_db $::env(TOP_BUILD)/8_droute.odb

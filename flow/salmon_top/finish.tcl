@@ -1,6 +1,6 @@
 source $::env(TOP_FLOW)/stage.tcl
 source flow/common/repair_limits.tcl
-source flow/common/trunk_route.tcl
+source flow/common/trunk_guides.tcl
 read_corners
 read_db $::env(TOP_BUILD)/9_route.odb
 source $platform/setRC.tcl
@@ -91,6 +91,13 @@ foreach net [$block getNets] {
   }
 }
 
+# the router writes back every net it holds, and wires with the wider rule that it read rather than routed
+# come out with opens, so the clock tree above the leaves is routed again too
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set nets $net 1
+  }
+}
 foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -98,11 +105,11 @@ foreach net [dict keys $nets] {
 }
 utl::info FLW 52 "$changed cells added or resized, [dict size $nets] nets routed again"
 set route_args [list -output_drc $::env(TOP_BUILD)/10_route_drc.rpt -verbose 1]
-route_with_trunks {*}$route_args
+detailed_route {*}$route_args
 set round 0
 while {[check_antennas] && $round < 2} {
-  repair_antennas_with_trunks
-  route_with_trunks {*}$route_args
+  repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+  detailed_route {*}$route_args
   incr round
 }
 
