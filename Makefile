@@ -55,16 +55,17 @@ pictures-routed: part-final top-gds
 	scripts/picture.sh build/salmon_top/11_final.odb runs/salmon_top_route.png build/salmon_top/part/salmon_part.lef build/pictures/salmon_part_route/layout.def
 
 # every level from the checkout to GDS, then sign-off and the project's own checks; with -j 2 the partition's
-# sign-off runs beside the top's flow. The partition's run stays under build/signoff, where the top's levels check finds it
+# sign-off runs beside the top's flow. Both runs record their figures in runs/signoff.csv, and the partition's run
+# stays under build/signoff, where the top's levels check finds it
 SIGNOFF_LOGS = build/signoff/logs
 
 $(SIGNOFF_LOGS)/salmon_part.log: $(PART_BUILD)/6_final.gds $(PART_BUILD)/6_final.spef
 	mkdir -p $(@D)
-	-signoff run signoff/salmon_part.toml -j 6 > $@ 2>&1
+	-signoff run signoff/salmon_part.toml -j 6 --record > $@ 2>&1
 	tail -n 1 $@
 
 $(SIGNOFF_LOGS)/salmon_top.log: $(TOP_BUILD)/11_final.gds $(SIGNOFF_LOGS)/salmon_part.log
-	-signoff run signoff/salmon_top.toml -j 8 > $@ 2>&1
+	-signoff run signoff/salmon_top.toml -j 8 --record > $@ 2>&1
 	tail -n 1 $@
 
 signoff: $(SIGNOFF_LOGS)/salmon_part.log $(SIGNOFF_LOGS)/salmon_top.log
