@@ -64,7 +64,7 @@ $(SIGNOFF_LOGS)/salmon_part.log: $(PART_BUILD)/6_final.gds $(PART_BUILD)/6_final
 	-signoff run signoff/salmon_part.toml -j 6 --record > $@ 2>&1
 	tail -n 1 $@
 
-$(SIGNOFF_LOGS)/salmon_top.log: $(TOP_BUILD)/11_final.gds $(SIGNOFF_LOGS)/salmon_part.log
+$(SIGNOFF_LOGS)/salmon_top.log: $(TOP_BUILD)/11_final.gds $(TOP_PART_VIEWS)/salmon_part_typ.lib $(SIGNOFF_LOGS)/salmon_part.log
 	-signoff run signoff/salmon_top.toml -j 8 --record > $@ 2>&1
 	tail -n 1 $@
 

@@ -37,29 +37,6 @@ buffer_far_sram_pins RM_IHPSG13_* output eco_sram_out 150.0 8.0
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin 0.4
-
-# the resizer can string single-fanout rebuffer cells along a critical path (13 on rpt_ready, 1.4 ns) and
-# then fail on it, so the new ones come out again and the paths are repaired by sizing alone
-set chain {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] || ![string match rebuffer* [$inst getName]]} {
-    continue
-  }
-  set loads 0
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads == 1} {
-    lappend chain [$inst getName]
-  }
-}
-if {[llength $chain] > 0} {
-  remove_buffers {*}$chain
-}
-utl::info FLW 53 "[llength $chain] single-fanout rebuffer cells removed"
-repair_timing -setup -repair_tns 100 -setup_margin 0.4 -skip_buffering
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 set nets {}
