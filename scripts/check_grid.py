@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import os
-import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout_check  # noqa: E402
 
 
 def off_grid(grid, *values):
@@ -10,15 +12,7 @@ def off_grid(grid, *values):
 
 
 def check(path, lefs):
-    import odb
-
-    db = odb.dbDatabase.create()
-    if path.endswith(".odb"):
-        odb.read_db(db, path)
-    else:
-        for lef in lefs:
-            odb.read_lef(db, lef)
-        odb.read_def(db.getTech(), path)
+    db = layout_check.read_layout(path, lefs)
     block = db.getChip().getBlock()
     tech = db.getTech()
     scale = block.getDbUnitsPerMicron()
@@ -77,30 +71,11 @@ def main():
     try:
         import odb  # noqa: F401
     except ImportError:
-        # odb lives inside openroad, so the script runs itself again there
-        command = ["openroad", "-python", "-no_init", "-exit", os.path.abspath(__file__), options.layout]
-        for lef in options.lef:
-            command += ["--lef", lef]
-        result = subprocess.run(command)
-        return result.returncode if result.returncode in (0, 1) else 2
+        return layout_check.openroad_rerun(__file__, options.layout, options.lef)
     faults = check(options.layout, options.lef)
 
-    for fault in faults[:50]:
-        print("  " + fault)
-    if len(faults) > 50:
-        print("  and %d more" % (len(faults) - 50))
-    if faults:
-        print("GRID FAIL: %d findings in %s" % (len(faults), options.layout))
-        return 1
-    print("GRID PASS: %s" % options.layout)
-    return 0
+    return layout_check.verdict("GRID", options.layout, faults)
 
 
 if __name__ == "__main__":
-    try:
-        status = main()
-    except Exception as error:
-        print("GRID FAIL: the check did not run: %s" % error)
-        status = 2
-    sys.stdout.flush()
-    os._exit(status)
+    layout_check.run("GRID", main)
