@@ -3,12 +3,12 @@ Integration notes
 
 Salmon-EDU is delivered as one hard macro, ``salmon_top``, of 5394.24 by 1253.06 um. The four ``salmon_part`` partitions stand in a row along its south edge at x = 43.68, 1377.60, 2711.52 and 4045.44 um (y = 40.32 um, all in orientation R0), and the strip along the north edge holds the top's logic, the report buffer and the offset-code table. The receiver carries two copies of the macro, each serving eight APD channels. Ports, registers and report formats are given in the interface document, and this document gives what chip integration needs beyond it.
 
-Figures name the run of the run table (``runs/index.rst``) that made them. The current figures come from run 8 (partition) and run 9 (top), and they will be replaced by those of the release run.
+Figures name the run of the run table (``runs/index.rst``) that made them. Run 12 is the release run, one ``make -j 2 signoff`` from a clean checkout of ``3246eb8``. Its partition is bit-identical to that of run 11, and its top is built from the same inputs, bit-identical to run 11's up to the finished routing (``10_final``). Run 12's top sign-off gave the same figures as run 11's first top, so figures named run 11 below are run 12's as well.
 
 Views
 -----
 
-``make views`` builds the hand-off views of both levels under ``build/views/salmon_top/`` and ``build/views/salmon_part/`` from the signed-off databases (``build/salmon_top/11_final`` and ``build/salmon_part/6_final``). Nothing under ``build/`` is committed, so the views are rebuilt from the checkout.
+``make views`` builds the hand-off views of both levels under ``build/views/salmon_top/`` and ``build/views/salmon_part/`` from the final databases (``build/salmon_top/11_final`` and ``build/salmon_part/6_final``). Nothing under ``build/`` is committed, so the views are rebuilt from the checkout.
 
 .. list-table::
    :header-rows: 1
@@ -24,17 +24,17 @@ Views
    * - abstract
      - ``salmon_top.lef``
      - all
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, with the keep-out cut out of the obstructions (``flow/views.tcl``)
    * - timing
      - ``salmon_top_slow.lib``, ``salmon_top_typ.lib``, ``salmon_top_fast.lib``
      - slow, typical, fast, ``func`` mode
-     - ``flow/views.tcl`` with ``flow/common/timing_model.tcl``, one OpenROAD session a corner with only that corner's libraries loaded, on the final layout's parasitics
+     - ``flow/views.tcl`` with ``flow/common/timing_model.tcl``, one OpenROAD session a corner with only that corner's libraries loaded, on sign-off's parasitics of the final layout at that corner
    * - netlist
      - ``salmon_top.v``
      - all
      - ``write_verilog`` of the final database without fill cells, with the partitions and SRAMs as instances
    * - parasitics
-     - ``slow_1p08V_125C.spef``, ``fast_1p32V_m40C.spef``
+     - ``salmon_top_slow.spef``, ``salmon_top_fast.spef``
      - slow (max RC), fast (min RC)
      - sign-off's own extraction of the final layout at each corner
    * - constraints
@@ -71,7 +71,7 @@ Sign-off times setup, hold and the electrical limits at every corner, with the G
 Pins
 ----
 
-Every signal pin is a 0.2 by 0.72 um shape at the outline, on Metal2 on the north and south edges and on Metal3 on the west and east edges. The macro has 305 pins, VDD and VSS among them. Positions are the pin centres in the macro's coordinates, read from run 9's LEF. A bus with a step runs in bit order from its first position.
+Every signal pin is a 0.2 by 0.72 um shape at the outline, on Metal2 on the north and south edges and on Metal3 on the west and east edges. The macro has 305 pins, VDD and VSS among them. Positions are the pin centres in the macro's coordinates, read from run 12's final layout. A bus with a step runs in bit order from its first position.
 
 .. list-table::
    :header-rows: 1
@@ -155,21 +155,21 @@ The static IR-drop limit of the block is 3%. Because the drops of the two levels
      - run
    * - ``salmon_part``
      - 1.5%
-     - 0.068% (0.81 mV)
+     - 0.071% (0.85 mV)
      - VSS
-     - 8
+     - 12
    * - ``salmon_top``
      - 1.5%
-     - 0.119% (1.43 mV)
-     - VSS
-     - 9
+     - 0.116% (1.39 mV)
+     - VDD
+     - 11
    * - sum
      - 3%
-     - 0.187%
+     - 0.186%
      -
-     - 8, 9
+     - 12, 11
 
-The two shares take the whole 3%, so the block's requirement leaves no allowance for a drop in the chip's grid ahead of the TopMetal2 pins. The whole block takes 151.06 mW on the workload (run 9).
+The two shares take the whole 3%, so the block's requirement leaves no allowance for a drop in the chip's grid ahead of the TopMetal2 pins. The whole block takes 153.07 mW on the workload, with each partition counted at the 33.39 mW of its own sign-off (run 11).
 
 Clocks
 ------
@@ -193,7 +193,7 @@ Clocks
      - 20 MHz (50 ns)
      - register-port front end and scan chain 7
 
-The two clocks are asynchronous to each other, and the macro synchronizes every crossing itself. The insertion delay is the mean clock arrival at the top's registers (1,978 on ``core_clk``, 91 on ``reg_clk``) with the final layout's parasitics. The range of the arrivals is given in parentheses. The partitions' registers sit a further 1.99 ns (slow), 1.23 ns (typical) or 0.81 ns (fast) behind the partition's clock pin (run 8), which the partition's Liberty carries in its arcs.
+The two clocks are asynchronous to each other, and the macro synchronizes every crossing itself. The insertion delay is the mean clock arrival at the top's registers (1,978 on ``core_clk``, 91 on ``reg_clk``) with sign-off's parasitics of the final layout. The range of the arrivals is given in parentheses. The partitions' registers sit a further 2.05 ns (slow), 1.28 ns (typical) or 0.85 ns (fast) behind the partition's clock pin (run 12), which the partition's Liberty carries in its arcs.
 
 .. list-table::
    :header-rows: 1
@@ -204,17 +204,17 @@ The two clocks are asynchronous to each other, and the macro synchronizes every 
      - fast (ns)
      - run
    * - ``core_clk``
-     - 3.431 (3.128 to 3.589)
-     - 2.215 (2.000 to 2.316)
-     - 1.545 (1.392 to 1.623)
-     - 9
+     - 3.600 (3.314 to 3.772)
+     - 2.320 (2.118 to 2.442)
+     - 1.616 (1.478 to 1.721)
+     - 11
    * - ``reg_clk``
-     - 1.341 (1.320 to 1.403)
-     - 0.844 (0.830 to 0.885)
-     - 0.571 (0.561 to 0.600)
-     - 9
+     - 1.313 (1.296 to 1.392)
+     - 0.828 (0.817 to 0.883)
+     - 0.562 (0.554 to 0.603)
+     - 11
 
-Inside both levels the clock trunks (every clock net above the leaves, and every net to a partition's ``core_clk`` pin) carry the non-default rule ``clock_double``, which doubles the minimum width and spacing on Metal4 and Metal5 (0.4 um width, 0.42 um spacing). A trunk must run on Metal4 and Metal5 and may use Metal1 to Metal3 only within 6 um of one of its pins. ``scripts/trunk_report.tcl`` (``make part-trunk``, ``make top-trunk``) checks both rules.
+Inside both levels the clock trunks (every clock net above the leaves, and every net to a partition's ``core_clk`` pin) carry a non-default rule (``clock_trunk`` in the partition, ``clock_double`` in the top) that doubles the minimum width and spacing on Metal4 and Metal5 (0.4 um width, 0.42 um spacing). A trunk must run on Metal4 and Metal5 and may use Metal1 to Metal3 only within 6 um of one of its pins. ``scripts/trunk_report.tcl`` (``make part-trunk``, ``make top-trunk``) checks both rules.
 
 .. list-table::
    :header-rows: 1
@@ -226,22 +226,22 @@ Inside both levels the clock trunks (every clock net above the leaves, and every
      - result
      - run
    * - ``salmon_part``
-     - 205
-     - 205
-     - 81 on 39 nets
+     - 238
+     - 238
+     - 109 on 61 nets (25 on Metal2, 84 on Metal3)
      - fails
-     - 8
+     - 11
    * - ``salmon_top``
-     - 210
-     - 210
-     - 88 on 53 nets (25 on Metal2, 63 on Metal3)
+     - 215
+     - 215
+     - 82 on 54 nets (12 on Metal2, 70 on Metal3)
      - fails
-     - 9
+     - 12
 
 Port timing
 -----------
 
-A port budget is the delay outside the macro. It is counted from the mean clock arrival at the macro's own registers (``at_mean_arrival`` in ``constraints/salmon_top.sdc``), which is the insertion delay given under Clocks. An input budget runs from the launching edge at that instant to the pin, and an output budget from the pin to the capturing edge at that instant. The chip's registers on these paths must therefore be clocked at about the macro's insertion delay, or the difference comes out of the budget. The port registers of the macro lie within 0.19 ns of the mean on ``core_clk`` and 0.06 ns on ``reg_clk`` at the slow corner (run 9). Every minimum delay is 0 ns from the same reference. Every input is driven by ``sg13g2_buf_2`` and every output carries 20 fF.
+A port budget is the delay outside the macro. It is counted from the mean clock arrival at the macro's own registers (``at_mean_arrival`` in ``constraints/salmon_top.sdc``), which is the insertion delay given under Clocks. An input budget runs from the launching edge at that instant to the pin, and an output budget from the pin to the capturing edge at that instant. The chip's registers on these paths must therefore be clocked at about the macro's insertion delay, or the difference comes out of the budget. The port registers of the macro lie within 0.17 ns of the mean on ``core_clk`` and 0.08 ns on ``reg_clk`` at the slow corner (run 11). Every minimum delay is 0 ns from the same reference. Every input is driven by ``sg13g2_buf_2`` and every output carries 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -282,17 +282,17 @@ Sign-off slack of each level in ``func`` mode:
      - hold, fast (ns)
      - run
    * - ``salmon_part``
-     - +1.053
-     - +0.034
-     - +0.014
-     - +0.0001
-     - 8
+     - +0.966
+     - +0.125
+     - +0.050
+     - +0.0125
+     - 12
    * - ``salmon_top``
-     - +0.062
-     - +0.251
-     - +0.104
-     - +0.022
-     - 9
+     - -0.316
+     - +0.284
+     - +0.173
+     - +0.067
+     - 11
 
 Resets
 ------
@@ -329,12 +329,12 @@ The macro has full scan with muxed scan flip-flops in eight chains. A chain neve
      - from, to
      - contents
      - shift clock
-     - length (run 9)
+     - length (run 12)
    * - 0 to 3
      - ``scan_in[k]``, ``scan_out[k]``
      - chain *k* of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn
      - ``core_clk``
-     - 2800, 2800, 2800, 2796
+     - 2804, 2804, 2804, 2792
    * - 4 to 6
      - ``scan_in[k]``, ``scan_out[k]``
      - the top's ``core_clk`` flip-flops
@@ -346,7 +346,7 @@ The macro has full scan with muxed scan flip-flops in eight chains. A chain neve
      - ``reg_clk``
      - 91
 
-Every chain shifted through the final netlists of runs 8 and 9 (``scripts/scan_shift.sh``, ``make scan-shift``), with all 13,265 scan flip-flops on a chain. The partition's chains were 700, 700, 700 and 699 long. The current RTL adds a reset release stage to each channel, so each partition gains 2 flip-flops and chains 0 to 3 grow by 8 between them. Their exact lengths will come from the next run.
+Every chain shifted through the final netlists of run 12 (``scripts/scan_shift.sh``, ``make scan-shift``), with all 13,273 scan flip-flops on a chain. The partition's own chains are 701, 701, 701 and 698 long.
 
 Keep-out
 --------
@@ -365,11 +365,9 @@ The northeast corner of the macro is kept free for the chip's process and temper
    * - y
      - 1002.445 to 1253.060
 
-Inside the square the macro has no rows, cells, supply stripes or pins, and no shape on any layer below TopMetal1. ``scripts/check_keepout.py`` checks the routed database and the GDS for these, and also that a hard placement blockage and Metal1 to Metal5 routing blockages cover the square. The monitor may be placed there, and only TopMetal1 and TopMetal2 (with TopVia2 between them) may cross the square. In run 9's routed database no wire of the macro lies in the square on any layer.
+Inside the square the macro has no rows, cells, supply stripes or pins, and no shape on any layer below TopMetal1. ``scripts/check_keepout.py`` checks the routed database and the GDS for these, and also that a hard placement blockage and Metal1 to Metal5 routing blockages cover the square. The monitor may be placed there, and only TopMetal1 and TopMetal2 (with TopVia2 between them) may cross the square. Runs 11 and 12 are built on the rounded square, and in run 12's routed database no wire of the macro lies in the square on any layer.
 
-Run 9 was built on a side of 250.612 um, taken before the rounding, whose edges fell off the grid. The release run is built on the rounded square.
-
-The LEF of ``make views`` obstructs every layer from Metal1 to TopMetal2 over the whole outline, the square included. The chip's placer and router will therefore keep the monitor and its wires out of the square unless the obstruction is cut back there.
+The LEF of ``make views`` obstructs every layer from Metal1 to TopMetal2 over the outline except the square. ``flow/views.tcl`` (``cut_keepout``) cuts the square out of each obstruction after the abstract is written, so the chip's placer and router see it as free.
 
 Verification status
 -------------------
@@ -381,43 +379,53 @@ Verification status
      - result
      - run
    * - ``signoff run signoff/salmon_part.toml``
-     - SIGNOFF PASS, 29 passed
-     - 8
+     - SIGNOFF PASS, 28 passed
+     - 12
    * - ``signoff run signoff/salmon_top.toml``, with the partition's sign-off read by its ``levels`` check
-     - SIGNOFF PASS, 30 passed
-     - 9
-   * - sign-off DRC of each level (862 KLayout rules)
+     - stopped, 15 checks without the partition's typical model
+     - 11
+   * - the same, timing, logic, power and IR checks only, with that model built
+     - SIGNOFF FAIL, 10 passed, ``slack`` and ``electrical`` fail
+     - 11
+   * - the same, whole
+     - SIGNOFF FAIL, 27 passed, ``slack`` and ``electrical`` fail
+     - 12
+   * - sign-off DRC of the partition (862 KLayout rules)
      - 0 violations
-     - 8, 9
-   * - sign-off LVS of the partition (67,561 instances, 27,228 nets, 261 ports)
+     - 12
+   * - sign-off LVS of the partition (67,559 instances, 27,236 nets, 261 ports)
      - passes
-     - 8
-   * - sign-off LVS of the top (125,249 instances, 16,592 nets, 305 ports)
+     - 12
+   * - sign-off DRC and LVS of the top
+     - 0 violations; passes
+     - 12
+   * - keep-out and supply grid on the routed database (``scripts/check_keepout.py`` and ``scripts/check_grid.py`` as ``make top-keepout-final`` runs them)
      - passes
-     - 9
-   * - keep-out, routed database and GDS (``make top-keepout-final``)
+     - 12
+   * - keep-out on the GDS (``scripts/check_keepout.py``)
      - passes
-     - 9
+     - 12
    * - scan shift of every chain (``make scan-shift``)
      - passes
-     - 9
+     - 12
    * - four-state reset simulation (``make xcheck``)
      - passes
-     - RTL of run 9
+     - 12
    * - trunk report (``make part-trunk``, ``make top-trunk``)
      - fails at both levels
-     - 8, 9
-   * - flat timing across the hierarchy (``make flat-timing``)
-     - fails, slow setup -0.308 ns and fast hold -0.095 ns
-     - 9
+     - 12
+   * - flat timing across the hierarchy (``make flat-timing``), both levels' sign-off SPEF
+     - fails only on the top's own ``rpt_ready`` path (slow setup -0.316 ns). Setup into the partitions +1.482 ns, fast hold +0.020 ns
+     - 12
 
-The flat setup miss runs from the top's core reset synchronizer through ``u_part2/core_rst_n`` to a channel's clock gate, and the release stage in the current RTL is the change made for it. The flat hold miss runs from ``rpt_ready`` into the report buffer, where the flat run takes the port budget's reference from the whole design's mean clock arrival rather than the top's. Both misses and the trunk report are listed in ``signoff/pending``.
+The design is not signed off. The top misses setup at the slow corner, worst on the port path from ``rpt_ready`` into ``u_packer.rpt_data`` (-0.316 ns). Of the 14 endpoints that miss, 12 are reached from ``rpt_ready``, and two are internal paths into ``u_reg_bridge.read_data_q[29]`` (-0.125 ns) and ``u_packer.rpt_data[54]`` (-0.039 ns). At the same corner 14 pins exceed the 1 ns slew limit (worst 1.15 ns). These are partition outputs on long top nets. Run 12's sign-off of the top (SIGNOFF FAIL, 27 checks passed, failed: slack and electrical) shows exactly these misses. The trunk report fails at both levels.
+
+Flat timing passes at the boundaries between the levels. In run 12 the reset path into the partitions' clock gates (+1.482 ns) and the hold at ``rpt_ready`` (+0.020 ns), which missed in run 9, pass, and the only miss is the top's own ``rpt_ready`` path above (-0.316 ns). All these misses are listed in ``signoff/pending``.
 
 These were not run or not checked:
 
 - The flow's own LVS (``make lvs`` of ORFS) does not run as installed, because the platform leaves ``KLAYOUT_LVS_FILE`` unset. It is not used, and sign-off's LVS is the check of record.
-- At the top, DRC and LVS treat the partitions and the SRAMs as black boxes. The partition is checked by its sign-off run, and the SRAMs are the kit's layouts.
+- The top's DRC and LVS (both clean in run 12) treat the partitions and the SRAMs as black boxes. The partition is checked by its own sign-off run, and the SRAMs are the kit's layouts.
 - Sign-off's DRC does not check metal density.
 - The IR drop is static only, and the chip's grid is not part of it.
-- The passing runs were made stage by stage, not by one ``make signoff`` from a clean checkout.
-- The views in ``build/views/`` were made from run 9's final database and still hold one SPEF from the flow's extraction instead of sign-off's two corners.
+- Run 12's own checks all ran: the trunk report and flat timing fail as above; scan shift, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass. Its views were built; their content was not inspected beyond the logs.

@@ -337,7 +337,7 @@ The partition's core is sized from the first synthesis at 52% utilization (cells
 The top's die is 5394.24 by 1253.06 um. The four partitions stand in a row along the south edge, 28.8 um apart and in the same orientation, each directly above its 32 ADC pins. The strip along the north edge holds the top's logic, the report buffer and the offset-code table, with the register port's pins on the west edge and the report pins near the middle of the north edge. The northeast keep-out for the process and temperature monitor is a square of 250.615 um (one fifth of the die height, rounded up to the 5 nm manufacturing grid, so that its edges and the stripes that end at it lie on the grid) with no rows, cells, stripes or routing below TopMetal1, and the fire outputs leave on the east edge just below it. The top grid has Metal1 rails in the strip, TopMetal1 and TopMetal2 stripes, TopMetal2 joined to each partition's TopMetal1 pins, and a Metal5 macro grid over both top SRAMs with stripes over their ``VDD!`` and ``VDDARRAY!`` bands.
 
 Strip height
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 The north strip is 332 um high (``strip_height`` in ``flow/salmon_top/floorplan.tcl``). Above the partitions, which are placed at y = 40.32 um and are 880.74 um high (``salmon_part.lef``, 1305.12 by 880.74 um), it sets the die height of 1253.06 um. Two stacks must fit in the strip. The taller is the column under the report buffer, where the report path's logic lies between the buffer and the partitions. The other is the east end, where the keep-out must end above the easternmost partition.
 

@@ -116,3 +116,36 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 286,084
      - 16,889
      - ``r09_top_route.rst``
+   * - 10
+     - ``salmon_part``, four ways of routing the trunks
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 0 to 73 router violations (see record)
+     - 
+     - 
+     - ``r10_trunk_routing.rst``
+   * - 11
+     - both levels, first ``make signoff`` from a clean checkout (``5b30823``)
+     - GDS; partition sign-off passes, top's stopped without the partition's typical model
+     - partition +0.966, top -0.316 (sign-off)
+     - 
+     - partition +0.0125, top +0.067 (sign-off)
+     - 0
+     - 0 router, 0 antenna; top's drc not finished
+     - 
+     - 26,968 (partition)
+     - ``r11_first_clean_signoff.rst``
+   * - 12
+     - both levels, release run: ``make signoff`` from a clean checkout (``3246eb8``)
+     - GDS, whole sign-off of both levels, own checks, views
+     - partition +0.966, top -0.316 (sign-off)
+     - top -1.326 (14 endpoints)
+     - partition +0.0125, top +0.067 (sign-off)
+     - 0
+     - 0 router, 0 antenna, drc and lvs pass
+     - partition 398,587
+     - 26,968 and 16,968
+     - ``r12_release_signoff.rst``, ``r12_timing.rst``, ``r12_trunk_report.txt``

@@ -44,6 +44,6 @@ What was tried on this build, stage by stage:
    * - ECO stage: setup repair by sizing on the extracted wires, and partition outputs near the slew limit buffered at the pin
      - in the flow -0.203 to -0.195 ns before routing, -0.225 ns after; at sign-off setup -0.339 ns, slew 2 pins (``wire10508/A`` 1.044 ns, ``wire11189/A`` 1.014 ns)
 
-The partition-output buffering is kept in the top's ECO stage (commit ``6d70004``); the sizing pass is not. Flat timing on that ECO database with both levels' sign-off SPEF gave ``FLAT slow setup -0.339 hold 0.206, into partitions setup 1.481`` and ``FLAT fast setup 2.261 hold 0.020, into partitions ... hold 0.126``. The reset path into the partitions' clock gates (-0.308 ns in run 9) and the hold at ``rpt_ready`` (-0.095 ns) pass; the slow miss is the top's own port path above.
+The partition-output buffering was committed (``6d70004``) and taken back out, so that the release commit rebuilds run 12; it waits for the next rebuild of the top. The sizing pass is not kept. Flat timing on that ECO database with both levels' sign-off SPEF gave ``FLAT slow setup -0.339 hold 0.206, into partitions setup 1.481`` and ``FLAT fast setup 2.261 hold 0.020, into partitions ... hold 0.126``. The reset path into the partitions' clock gates (-0.308 ns in run 9) and the hold at ``rpt_ready`` (-0.095 ns) pass; the slow miss is the top's own port path above.
 
 The trunk report on the partition's final database: 109 stretches below Metal4 on 61 of 238 trunks.

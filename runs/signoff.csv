@@ -1,29 +1,29 @@
 name,figure,value
 salmon_part,bench_detect_latency_cycles,11
 salmon_part,bench_samples_per_cycle,4
-salmon_part,cell_area_um2,397698
+salmon_part,cell_area_um2,398587
 salmon_part,core_area_um2,1.1034e+06
 salmon_part,die_area_um2,1.14947e+06
 salmon_part,excepted_endpoints,0
 salmon_part,exceptions,2
-salmon_part,hold_slack_ns,0.000103
+salmon_part,hold_slack_ns,0.01251
 salmon_part,period_ns,8.474
-salmon_part,power_mw,32.9558
-salmon_part,setup_slack_ns,1.05309
-salmon_part,synth_cells,20888
-salmon_part,timed_endpoints,12460
-salmon_part,wire_length_um,1.36554e+06
+salmon_part,power_mw,33.3894
+salmon_part,setup_slack_ns,0.965859
+salmon_part,synth_cells,20856
+salmon_part,timed_endpoints,12468
+salmon_part,wire_length_um,1.38017e+06
 salmon_top,bench_samples_per_cycle,16
-salmon_top,cell_area_um2,286084
+salmon_top,cell_area_um2,288413
 salmon_top,core_area_um2,6.6749e+06
 salmon_top,die_area_um2,6.75931e+06
 salmon_top,excepted_endpoints,336
 salmon_top,exceptions,9
-salmon_top,hold_slack_ns,0.022338
+salmon_top,hold_slack_ns,0.066941
 salmon_top,max_delays_ns,45.422
 salmon_top,period_ns,8.474
-salmon_top,power_mw,151.057
-salmon_top,setup_slack_ns,0.061587
+salmon_top,power_mw,153.069
+salmon_top,setup_slack_ns,-0.315866
 salmon_top,synth_cells,9844
 salmon_top,timed_endpoints,9788
-salmon_top,wire_length_um,2.32618e+06
+salmon_top,wire_length_um,2.34842e+06

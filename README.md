@@ -2,30 +2,34 @@
 
 Salmon-EDU is the multi-pulse echo detector of an automotive APD lidar receiver. It correlates eight channels of 8-bit samples, two per channel per cycle, against each laser shot's four jittered pulse offsets, rejects pulses from other vehicles with an amplitude consistency vote, merges adjacent qualifying lags into peaks and sends them to the SoC fabric as 64-bit reports. It is built in IHP SG13G2 as four identical hardened partitions (`salmon_part`, two channels and three 256x64 SRAMs each) and a top (`salmon_top`, with a 256x32 offset-code table and a 256x64 report buffer), for 118 MHz under AEC-Q100 Grade 1 constraints.
 
-![salmon_top routed](runs/salmon_top_route.png)
+<img src="runs/salmon_top_route.png" alt="salmon_top routed" width="640">
 
-Both levels are routed to GDS from the RTL frozen at commit `6840ae9`, and each passes its whole `signoff run` (SIGNOFF PASS, runs 8 and 9). The design is not signed off: the trunk report fails at both levels and flat timing across the hierarchy shows a setup and a hold miss (`signoff/pending`), and the passing runs were made stage by stage on this machine, not yet by one `make signoff` from a clean checkout.
+## Release 1.0
+
+Release 1.0 is the state of this repository at the commit that records run 12. Run 12 is one `make -j 2 signoff` from a clean checkout of commit `3246eb8` with `build/` linked to an empty folder. Its verdicts: `salmon_part` SIGNOFF PASS, `salmon_top` SIGNOFF FAIL (27 checks passed; failed: slack and electrical). **The design is not signed off.** The top misses setup and the slew limit, the trunk report fails at both levels, and flat timing inherits the top's setup miss (`signoff/pending`). `signoff run --release` was not run, because both levels have open items. The commits after it change only the documents, the run records, the pending list and the code layout of the keep-out and grid checks (same verdicts), so `make signoff` at the release commit rebuilds run 12; with the top's two misses now in `signoff/pending`, its top verdict reads SIGNOFF OPEN instead of FAIL (checked on run 12's build with `--only slack,electrical`).
 
 ## Targets and results
 
-Figures name the run in [runs/index.rst](runs/index.rst) that made them. Sign-off figures come from `signoff run` on the level's final layout with its own extraction, at the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with the Grade 1 derates (late cells 1.1235, early 0.95, nets 1.05 and 0.95) and 0.25 ns setup uncertainty.
+Figures come from run 12 ([runs/index.rst](runs/index.rst)) unless the row names another run. Sign-off figures come from `signoff run` on each level's final layout with its own extraction, at the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with the Grade 1 derates (late cells 1.1235, early 0.95, nets 1.05 and 0.95) and 0.25 ns setup uncertainty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 118 MHz (8.474 ns) | partition setup slack +1.053 ns; top +0.062 ns | runs 8, 9 |
-| hold | met at every corner and mode | partition +0.0001 ns; top +0.022 ns | runs 8, 9 |
-| throughput | 16 samples per cycle (4 per partition) | 4.0 per partition, 16 at the top | benches, `test=workload` |
-| detection latency | at most 11 cycles | 11 cycles at most, 9 nominal | partition bench, `test=latency` |
-| partition size | about 16,000 placed cells, 52% start utilization, near 3:2 | 26,968 cells at `DL_DEPTH` 24, core 1285.92 x 858.06 um | run 8 |
-| top size | about 12,000 cells | 16,889 placed cells besides the partitions, die 5394.24 x 1253.06 um | run 9 |
-| northeast keep-out | side one fifth of the block height, empty below TopMetal1 | 250.6 um square, no cell and no shape below TopMetal1 in the routed database and the GDS | run 9 |
-| DRC, LVS, antennas | clean | both clean (the top after 16 off-grid markers in run 9d) | runs 8, 9 |
-| static IR drop | 1.5% a level | partition 0.068%; top 0.119% | runs 8, 9 |
-| slew, capacitance, fanout | the libraries' limits | both clean | runs 8, 9 |
-| power | | partition 32.96 mW on the workload; whole block 151.06 mW | runs 8, 9 |
-| clock trunks on Metal4/Metal5, double width and spacing | every net above the leaves and every net to a partition's clock pin, no violator | every trunk on the rule; 81 stretches below Metal4 on 39 of 205 partition trunks, 88 on 53 of 210 top trunks (trunk report fails) | runs 8, 9 |
-| scan | every chain shifts on the final netlists | partition 700/700/700/699, top 2800/2800/2800/2796, 660/660/658, 91: all pass | run 9 |
-| flat timing across the hierarchy | reported | slow setup -0.308 ns (top core reset synchronizer into a partition's channel clock gate), fast hold -0.095 ns (`rpt_ready` into the report buffer, port budget referenced to the flat design's mean clock arrival) | run 9 |
+| core clock | 118 MHz (8.474 ns), setup met at every corner | partition +0.966 ns; **top -0.316 ns** (`rpt_ready` into the packer's report registers, 14 endpoints) | 12 |
+| hold | met at every corner and mode | partition +0.0125 ns; top +0.067 ns | 12 |
+| throughput | 16 samples per cycle (4 per partition) | 4.0 per partition, 16 at the top | 12, benches (`test=workload`) |
+| detection latency | at most 11 cycles | 11 cycles at most | 12, partition bench (`test=latency`) |
+| partition outline | 52% start utilization near 3:2, die at most 1,150,000 um2 | core 1285.92 x 858.06 um fixed at RTL freeze, die 1,149,471 um2; 26,968 placed cells | 12 |
+| top outline | die at most 6,760,000 um2 | 5394.24 x 1253.06 um; 16,968 placed cells besides the partitions | 12 |
+| northeast keep-out | side one fifth of the block height, empty below TopMetal1 | 250.615 um square on the 5 nm grid, nothing below TopMetal1 in the routed database and the GDS | 12 |
+| DRC, LVS, antennas | clean | both clean | 12 |
+| static IR drop | 1.5% a level | partition 0.071%; top 0.116% | 12 |
+| slew, capacitance, fanout | the libraries' limits | partition clean; **top 14 pins over the 1 ns slew limit** (partition outputs on long top nets, 1.15 ns) | 12 |
+| power | | partition 33.39 mW on the workload; whole block 153.07 mW | 12 |
+| clock trunks on Metal4/Metal5, double width and spacing | every net above the leaves and every net to a partition's clock pin, no violator | every trunk on the rule; **109 stretches below Metal4 on 61 of 238 partition trunks, 82 on 54 of 215 top trunks** | 12 |
+| scan | every chain shifts on the final netlists | partition 701, 701, 701, 698; top 2804, 2804, 2804, 2792, 660, 660, 658, 91: all pass | 12 |
+| four-state reset | no control output unknown after reset | passes | 12 |
+| flat timing across the hierarchy | met | boundary paths pass (into the partitions +1.482 ns setup, +0.128 ns hold); **slow setup -0.316 ns** is the top's own `rpt_ready` path | 12 |
+| mutants | 85% and 70% | partition 30/30 and 20/20; top 30/30 and 19/20 | 12 |
 
 ## Layout of the repository
 
@@ -35,9 +39,9 @@ Figures name the run in [runs/index.rst](runs/index.rst) that made them. Sign-of
 | `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | reference model (`salmon_model_pkg`) and the self-checking benches of both levels |
 | `constraints/` | Grade 1 settings and the SDC of each level, with the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages for each level |
+| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages for each level; `flow/common/` holds what both levels use (extracted-limit repairs, trunk guides, derated timing models) |
 | `signoff/` | sign-off configuration of each level and the locked limits |
-| `scripts/` | the project's own checks: floorplan, keep-out, four-state reset simulation, path reports, pictures |
+| `scripts/` | the project's own checks: floorplan, keep-out, manufacturing grid, trunks, scan shift, four-state reset simulation, flat timing; path reports, timing excerpts and pictures |
 | `tests/` | the four-state bench, and in `tests/cases/` the bad inputs that each own check must catch |
 | `runs/` | run table, run records and layout pictures |
 
@@ -55,13 +59,14 @@ Required tools, as installed on the project's machines: `signoff` (the project's
 | `make xcheck`, `make xcheck-test` | four-state reset simulation, and its bad case |
 | `make part-check`, `make part-check-test` | floorplan and scan check of the placed partition, and its bad case |
 | `make top-keepout`, `make top-keepout-test` | keep-out check of the placed top, and its bad case |
+| `make top-grid`, `make top-grid-test` | every supply shape and pin of the top's grid on the 5 nm manufacturing grid, and its bad case |
 | `make part-final`, `make top-gds` | one level to GDS (partition stages `-cts`, `-global-route`, `-route`, ECO and `-final`; top stages `-cts`, `-route`, `-droute`, `-reroute`, `-finish`, `-eco`, `-gds`) |
-| `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty (slow, typical, fast, one session a corner), netlist, SPEF, SDC of each mode |
-| `make signoff` | both levels from the checkout to GDS, `signoff run` at both levels, the trunk, keep-out, four-state and scan-shift checks, flat timing and the views |
+| `make views` | hand-off views of both levels in `build/views/`: GDS, LEF (the top's with the keep-out cut out of its obstructions), Liberty (slow, typical, fast, derated, one session a corner), netlist, sign-off's SPEF at the slow and fast corners, SDC of each mode |
+| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, four-state and scan-shift checks with their bad cases, flat timing and the views; fails unless both levels pass and every check passes (about three and a half hours) |
 | `make part-trunk`, `make top-trunk`, `make part-trunk-test` | trunk report of each routed level, and its bad case |
 | `make top-keepout-final` | keep-out check of the routed top database and its GDS |
 | `make scan-shift`, `make scan-shift-test` | scan shift through every chain of netlists written from the databases named by `CHECK_PART_DB` and `CHECK_TOP_DB`, and its bad case |
-| `make flat-timing` | flat timing of the top with the partition's netlist in each instance, at the slow and fast corners, with the SPEF of each level's sign-off run |
+| `make flat-timing`, `make flat-timing-test` | flat timing of the top with the partition's netlist in each instance, at the slow and fast corners, with the SPEF of each level's sign-off run and the top's port references; fails on negative slack, and its bad case (swapped SPEF) |
 | `make pictures`, `make pictures-routed` | layout pictures in `runs/` |
 | `make ci` | what CI runs (`.ci/run`), about 20 minutes |
 
@@ -69,10 +74,15 @@ The test command is `.ci/run`. It ends with a line `N passed, M failed`.
 
 ## Status
 
-The RTL is frozen at commit `6840ae9` (see the specification). It was first frozen at `154e6d8`; the register bridge and the shot sequencer changed since for findings 13 to 18 of the design review. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit `6840ae9`, with one later change for a flat-timing miss: the channel's clock gate takes the reset release from a stage beside it (commit `ced5269`, specification section RTL freeze). A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: specification, interface and review documents; RTL of both levels; reference model and both benches (partition 10 runs, top 12); constraints by mode with the Grade 1 script; floorplan, grid, scan, clock trees, routing and GDS of both levels; the whole sign-off runs of both levels (SIGNOFF PASS, runs 8 and 9); the hand-off views (`make views`); the floorplan, keep-out, four-state, scan-shift and trunk checks with their bad cases.
+Closed: specification, interface and review documents; RTL of both levels; reference model and both benches (partition 10 runs, top 12); constraints by mode with the Grade 1 script; floorplan, grid, scan, clock trees, routing and GDS of both levels from one `make signoff`; the partition's whole sign-off (SIGNOFF PASS in runs 11 and 12); the partition's timing models derated and timed on sign-off's extraction, so that the top's sign-off sees boundary paths; flat timing with the top's port references, where the reset path into the partitions and the hold at `rpt_ready` now pass; the keep-out on the 5 nm grid without a snap stage; one script for the extracted-limit repairs; hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
 
-Open: see `signoff/pending` and the run records. The trunk report fails at both levels, because the router leaves trunks on Metal2 and Metal3 near their sinks; a routing rule that keeps them on Metal4 and Metal5 is not found yet. The partition's hold slack at the fast corner is a tenth of a picosecond, because its ECO routes the trunks again after the hold repair. The slew and capacitance passes are written out three times (partition ECO, top finishing stage, top ECO) and should become one script at the next rebuild of both levels.
+Open (`signoff/pending`, run records 10 to 12):
 
-Known weaknesses of the benches: on the top's default mutant draw 28 of 30 mutants and 19 of 20 control mutants are killed (run 9). The survivors are a packer queue count without reset, which has no effect at the ports after a reset, the first stage of the core reset synchronizer without reset, and the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. On the partition, the default draw leaves no survivor; the draws of `--seed 1` to `3` leave one to two each, which, as far as the bench writer could find, no legal input makes visible at the ports. That rests on reading the RTL, not on a proof. The top run `reg_reset_slow_access` cannot provoke its case on this design, because no core access outlasts the front end's restart after a register-port reset; it passed before the bridge change as well.
+- The top misses setup at the slow corner on the path from `rpt_ready` into the packer's report registers, where the resizer strung 13 single-fanout buffers (1.4 ns) before routing and the capture registers' clock arrives 0.5 ns before the port reference. Sizing on the extracted wires gained 8 ps, and removing the buffers inside an incremental global route stops the router (GRT-0703, run 11). A fix needs the placement of those registers or their clock, and a new run of the top.
+- The top's slew limit: partition outputs on long top nets (14 pins, 1.15 ns at worst), which the limit pass skips as block pins. Buffering them at the pin in the ECO stage left 2 pins over the limit on run 11's build; it is not in the flow yet, so that the release commit rebuilds run 12.
+- The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 near their sinks. Four ways of routing the trunks were tried (run 10); the flow keeps the guide cut, which never raised a router violation.
+- Flat timing shows the top's own setup miss above; the boundary paths pass.
+
+Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (run 12). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20; the draws of `--seed 1` to `3` leave three to four each, among them the new release stage stuck inactive (visible only for a reset held from power-up without a falling edge) and its `test_mode` arm (no bench sets `test_mode`). That rests on reading the RTL, not on a proof. The top run `reg_reset_slow_access` cannot provoke its case on this design, because no core access outlasts the front end's restart after a register-port reset.
