@@ -124,7 +124,7 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_droute.odb $(TOP_BUILD)/stamps/9_route.
 top-finish: $(TOP_BUILD)/10_final.odb
 
 $(TOP_BUILD)/stamps/10_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/finish.tcl \
-  flow/common/repair_limits.tcl flow/common/trunk_guides.tcl
+  flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/rebuffer_chains.tcl
 $(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/9_route.odb $(TOP_BUILD)/stamps/10_final.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/10_final.log $(TOP_FLOW)/finish.tcl
 

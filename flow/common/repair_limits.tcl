@@ -1,8 +1,11 @@
 # Sign-off's extraction reads slews up to 10% above the flow's on the same wires, and on long nets up to
 # half a nanosecond above the resizer's estimates, which the resizer judges rather than the extracted wires.
 # So every driver with a pin within 20% of a slew or capacitance limit on the extracted wires gets a buffer
-# beside it. Both levels call these after reading the extracted parasitics of their routed database.
-proc buffer_near_limits {prefix} {
+# beside it. A hardened block's output whose master matches blocks gets its buffer just outside the pin, where
+# legalisation puts it, because the block's own driver can't be changed; it drives the block's long top nets,
+# so it is the larger buf_8 (buf_4 there left two pins at 1.04 ns and 1.01 ns on a trial of run 11's build).
+# Both levels call these after reading the extracted parasitics of their routed database.
+proc buffer_near_limits {prefix {blocks ""}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set_max_transition 0.8 [current_design]
   utl::teeStringBegin
@@ -16,7 +19,8 @@ proc buffer_near_limits {prefix} {
       continue
     }
     foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
-      if {![[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] isBlock]} {
+      set master [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster]
+      if {![$master isBlock] || ($blocks ne "" && [string match $blocks [$master getName]])} {
         dict set drivers [get_full_name $driver] 1
       }
     }
@@ -25,10 +29,18 @@ proc buffer_near_limits {prefix} {
   set count 0
   foreach name [dict keys $drivers] {
     set pin [get_pins $name]
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set cell sg13g2_buf_4
+    if {[[$inst getMaster] isBlock]} {
+      set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      set cell sg13g2_buf_8
+    } else {
+      set box [$inst getBBox]
+      set location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    }
     insert_buffer -load_pins [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] \
-      -buffer_cell sg13g2_buf_4 -buffer_name ${prefix}_$count \
-      -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      -buffer_cell $cell -buffer_name ${prefix}_$count -location $location
     incr count
   }
   utl::info FLW 82 "$count drivers near a slew or capacitance limit buffered"

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-buffer_near_limits eco_limit
+buffer_near_limits eco_limit salmon_part
 buffer_far_sram_pins RM_IHPSG13_* input eco_sram_in 150.0 8.0
 
 # this is the last stage that routes, so hold is repaired here on the final clock routes; the margin
@@ -50,7 +50,7 @@ foreach ending [find_timing_paths -path_delay min -slack_max 0.05 -group_path_co
 }
 utl::info FLW 85 "$delays delay cells at endpoints that hold repair left"
 
-# only the new cells move, and the nets they touch lose their wires
+# only new cells move, and the nets they touch lose their wires
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

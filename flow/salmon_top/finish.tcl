@@ -1,6 +1,7 @@
 source $::env(TOP_FLOW)/stage.tcl
 source flow/common/repair_limits.tcl
 source flow/common/trunk_guides.tcl
+source flow/common/rebuffer_chains.tcl
 read_corners
 read_db $::env(TOP_BUILD)/9_route.odb
 source $platform/setRC.tcl
@@ -18,6 +19,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 report_stage "routed"
 
+# the rebuffer chains that the repairs before routing left on failing paths come out first, while no global
+# route command has run in this session
+set joined [remove_rebuffer_chains rebuffer*]
+report_stage "chains removed"
+
 # the routed wires move slews and skew away from what the repairs before routing saw, so the design is
 # repaired once more on the extracted parasitics; cells in place stay where they are, and only the nets of
 # new and resized cells are routed again
@@ -29,8 +35,10 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+mark_nets_dirty $joined
 
-buffer_near_limits eco_drive
+# partition outputs too get a buffer, at the pin, since the block's own driver can't be changed
+buffer_near_limits eco_drive salmon_part
 buffer_far_sram_pins RM_IHPSG13_* output eco_sram_out 150.0 8.0
 
 # sign-off has read setup up to 0.35 ns worse than this extraction, so setup keeps a margin above that
@@ -40,6 +48,9 @@ repair_timing -setup -repair_tns 100 -setup_margin 0.4
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 set nets {}
+foreach net $joined {
+  dict set nets $net 1
+}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
