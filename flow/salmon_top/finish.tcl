@@ -5,6 +5,8 @@ source flow/common/rebuffer_chains.tcl
 read_corners
 read_db $::env(TOP_BUILD)/9_route.odb
 source $platform/setRC.tcl
+source flow/common/via_resistance.tcl
+restore_via_resistance $platform/lef/sg13g2_tech.lef
 set_wire_rc -clock -layers {Metal4 Metal5}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}

@@ -3,6 +3,8 @@ source flow/common/trunk_guides.tcl
 read_corners
 read_db $::env(TOP_BUILD)/6_cts.odb
 source $platform/setRC.tcl
+source flow/common/via_resistance.tcl
+restore_via_resistance $platform/lef/sg13g2_tech.lef
 set_wire_rc -clock -layers {Metal4 Metal5}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
@@ -61,9 +63,14 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
-# Metal2 and Metal3 keep spare tracks for pin access, which shortens detailed routing
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# Metal2 and Metal3 keep some spare tracks for pin access. The top's logic lies in the strip above the
+# partitions, and with 0.65 and 0.5 here (run 12) the strip overflowed: the router took 50 rounds to clear it
+# (3 min 23 s) by sending nets down the channels to the die's south edge, the wire buffers of the repair below
+# followed them there (64 cells), and setup read -5.39 ns before repair and -0.383 ns after. With 0.45 and 0.3
+# on run 12's tree database: 6 rounds (19 s), 10% less wire, no cell below the strip, and -0.226 ns before
+# repair, +0.293 ns after.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_iterations 50 -congestion_report_file $::env(TOP_BUILD)/7_congestion.rpt -verbose
 
