@@ -3,7 +3,7 @@ source flow/common/trunk_guides.tcl
 read_corners
 read_db $::env(TOP_BUILD)/7_groute.odb
 source $platform/setRC.tcl
-source flow/common/via_resistance.tcl
+source flow/common/parasitics.tcl
 restore_via_resistance $platform/lef/sg13g2_tech.lef
 set_wire_rc -clock -layers {Metal4 Metal5}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5

@@ -4,16 +4,14 @@ source flow/common/trunk_guides.tcl
 read_corners
 read_db $::env(TOP_BUILD)/10_final.odb
 source $platform/setRC.tcl
-source flow/common/via_resistance.tcl
+source flow/common/parasitics.tcl
 restore_via_resistance $platform/lef/sg13g2_tech.lef
 set_wire_rc -clock -layers {Metal4 Metal5}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(TOP_BUILD)/10_final.spef
-}
+read_corner_spef $::env(TOP_BUILD)/10_final.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -107,8 +105,6 @@ write_def $::env(TOP_BUILD)/11_final.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(TOP_BUILD)/11_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(TOP_BUILD)/11_final.spef
-}
+read_corner_spef $::env(TOP_BUILD)/11_final.spef
 report_stage "final"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -5,7 +5,7 @@ source flow/common/rebuffer_chains.tcl
 read_corners
 read_db $::env(TOP_BUILD)/9_route.odb
 source $platform/setRC.tcl
-source flow/common/via_resistance.tcl
+source flow/common/parasitics.tcl
 restore_via_resistance $platform/lef/sg13g2_tech.lef
 set_wire_rc -clock -layers {Metal4 Metal5}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
@@ -13,9 +13,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 set block [ord::get_db_block]
 
 # timing on the routed parasitics
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(TOP_BUILD)/9_route.spef
-}
+read_corner_spef $::env(TOP_BUILD)/9_route.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -43,10 +41,11 @@ mark_nets_dirty $joined
 buffer_near_limits eco_drive salmon_part
 buffer_far_sram_pins RM_IHPSG13_* output eco_sram_out 150.0 8.0
 
-# sign-off has read setup up to 0.35 ns worse than this extraction, so setup keeps a margin above that
+# the parasitics are read as sign-off reads them, and the nets of new and resized cells are routed again
+# below and hold is repaired after, so setup keeps a margin of 0.25 ns
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -repair_tns 100 -setup_margin 0.4
+repair_timing -setup -repair_tns 100 -setup_margin 0.25
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 set nets {}
@@ -137,9 +136,7 @@ write_def $::env(TOP_BUILD)/10_final.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(TOP_BUILD)/10_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(TOP_BUILD)/10_final.spef
-}
+read_corner_spef $::env(TOP_BUILD)/10_final.spef
 report_stage "final"
 report_clock_layers -detailed_route
 report_wire_length -summary -detailed_route

@@ -2,7 +2,7 @@ source $::env(TOP_FLOW)/stage.tcl
 read_corners
 read_db $::env(TOP_BUILD)/8_droute.odb
 source $platform/setRC.tcl
-source flow/common/via_resistance.tcl
+source flow/common/parasitics.tcl
 restore_via_resistance $platform/lef/sg13g2_tech.lef
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 

@@ -1,3 +1,5 @@
+# The flow's extraction made to read as sign-off's does.
+#
 # The platform's setRC.tcl gives every via a tenth of the technology LEF's resistance (Via1 to Via4 2 ohm
 # against the LEF's 20, TopVia1 0.4 against 4, TopVia2 0.22 against 2.2), and the database keeps those values,
 # so the flow's extraction read routed nets faster than sign-off's, which extracts with the LEF's values. On
@@ -33,4 +35,27 @@ proc restore_via_resistance {lef} {
     utl::error FLW 98 "no cut layer resistance found in $lef"
   }
   utl::info FLW 96 "$restored cut layers given the technology LEF's resistance"
+}
+
+# Sign-off extracts once and times the slow corner with every capacitance 1.12 times the extracted one and the
+# fast corner with 0.88 times (the C_UNIT of its SPEF, maximum and minimum RC), resistance as extracted. With
+# the LEF's via resistance the flow's extraction of run 12's top equals sign-off's line for line but for that
+# unit, and the flow's STA with sign-off's SPEF gives sign-off's slack to the picosecond (-0.2338 ns on the
+# path into u_packer.rpt_data[54] of a trial); with its own SPEF read at both corners unscaled it gave +0.140
+# ns on the same layout. So each corner reads a copy with the corner's unit.
+proc read_corner_spef {spef} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach {corner unit} {slow 1.12 fast 0.88} {
+    set scaled $text
+    if {[regsub {\n\*C_UNIT 1 PF\n} $scaled "\n*C_UNIT $unit PF\n" scaled] != 1} {
+      utl::error FLW 99 "$spef has no capacitance unit of 1 PF to scale"
+    }
+    set copy [file rootname $spef]_$corner.spef
+    set file [open $copy w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $copy
+  }
 }
