@@ -33,6 +33,13 @@ global_route -start_incremental
 buffer_near_limits eco_limit salmon_part
 buffer_far_sram_pins RM_IHPSG13_* input eco_sram_in 150.0 8.0
 
+# setup once more on the finished routes, by sizing and pin swaps alone, so that every net keeps its wires and
+# its extracted parasitics; the finishing stage's reroute of its repairs and the trunks moved setup by up to
+# 0.24 ns (a trial on run 12's tree database: +0.258 ns after its repair, +0.014 ns once routed)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -repair_tns 100 -setup_margin 0.15 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # this is the last stage that routes, so hold is repaired here on the final clock routes; the margin
 # covers the trunks, which are routed again below and move the clock by a few tens of picoseconds
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3
@@ -50,11 +57,11 @@ foreach ending [find_timing_paths -path_delay min -slack_max 0.05 -group_path_co
 }
 utl::info FLW 85 "$delays delay cells at endpoints that hold repair left"
 
-# only new cells move, and the nets they touch lose their wires
+# only new and resized cells move, and the nets they touch lose their wires
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
