@@ -40,14 +40,14 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin 0.15 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# this is the last stage that routes, so hold is repaired here on the final clock routes; the margin
-# covers the trunks, which are routed again below and move the clock by a few tens of picoseconds
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.3
-
-# the hold repair leaves a few endpoints, among them the removal check of the core reset synchronizer,
-# so each with setup to spare gets a delay cell at its pin
+# this is the last stage that routes, so hold is repaired here on the final clock routes, with a margin of
+# 0.1 ns for the trunks, which are routed again below and move the clock by a few tens of picoseconds. The
+# resizer's hold repair puts its delay where many endpoints share a path, and with the parasitics read as
+# sign-off reads them it put a 0.7 ns delay cell on the path from rpt_ready into the packer, past its setup
+# guard (a trial on run 12's tree database: setup +0.014 ns before it, -0.318 ns after, as sign-off read
+# it). So each endpoint under the margin gets a delay cell at its own pin, where its setup has 0.5 ns to spare.
 set delays 0
-foreach ending [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 50 -endpoint_path_count 1] {
+foreach ending [find_timing_paths -path_delay min -slack_max 0.1 -group_path_count 1000 -endpoint_path_count 1] {
   set pin [[$ending path] pin]
   if {[get_property $pin slack_max] < 0.5} {
     continue
@@ -55,7 +55,7 @@ foreach ending [find_timing_paths -path_delay min -slack_max 0.05 -group_path_co
   insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name hold_delay_$delays
   incr delays
 }
-utl::info FLW 85 "$delays delay cells at endpoints that hold repair left"
+utl::info FLW 85 "$delays delay cells at endpoints under the hold margin"
 
 # only new and resized cells move, and the nets they touch lose their wires
 set nets {}
