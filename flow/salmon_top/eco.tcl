@@ -46,9 +46,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # sign-off reads them it put a 0.7 ns delay cell on the path from rpt_ready into the packer, past its setup
 # guard (a trial on run 12's tree database: setup +0.014 ns before it, -0.318 ns after, as sign-off read
 # it). So each endpoint under the margin gets a delay cell at its own pin, where its setup has 0.5 ns to spare.
-set delays 0
+# The endpoints are named first, since an inserted cell invalidates the paths found before it.
+set endpoints {}
 foreach ending [find_timing_paths -path_delay min -slack_max 0.1 -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [[$ending path] pin]
+  lappend endpoints [get_full_name [[$ending path] pin]]
+}
+set delays 0
+foreach name $endpoints {
+  set pin [get_pins $name]
   if {[get_property $pin slack_max] < 0.5} {
     continue
   }
