@@ -149,3 +149,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - partition 398,587
      - 26,968 and 16,968
      - ``r12_release_signoff.rst``, ``r12_timing.rst``, ``r12_trunk_report.txt``
+   * - 13
+     - ``salmon_top``, trials of stages ``7_groute`` to ``11_final`` on run 12's tree database
+     - GDS database, sign-off's slack and electrical checks
+     - run 12's layout with chain removal -0.163; trial A +0.016; trial C -0.234; trial F +0.249 (sign-off)
+     - trial F 0
+     - trial F +0.081 (sign-off)
+     - 0 (trials A to F)
+     - 0 router
+     - 
+     - 
+     - ``r13_top_closure.rst``
