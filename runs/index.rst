@@ -160,3 +160,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 
      - 
      - ``r13_top_closure.rst``
+   * - 14
+     - both levels, release run: ``make signoff`` from a clean checkout (``4b8d948``)
+     - GDS, whole sign-off of both levels, own checks, views
+     - partition +0.966, top +0.249 (sign-off)
+     - 0
+     - partition +0.0125, top +0.081 (sign-off)
+     - 0
+     - 0 router, 0 antenna, drc and lvs pass
+     - partition 398,587, top 285,153
+     - 26,968 and 16,846
+     - ``r14_release_signoff.rst``, ``r14_timing.rst``, ``r14_trunk_report.txt``

@@ -4,32 +4,32 @@ Salmon-EDU is the multi-pulse echo detector of an automotive APD lidar receiver.
 
 <img src="runs/salmon_top_route.png" alt="salmon_top routed" width="640">
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the state of this repository at the commit that records run 12. Run 12 is one `make -j 2 signoff` from a clean checkout of commit `3246eb8` with `build/` linked to an empty folder. Its verdicts: `salmon_part` SIGNOFF PASS, `salmon_top` SIGNOFF FAIL (27 checks passed; failed: slack and electrical). **The design is not signed off.** The top misses setup and the slew limit, the trunk report fails at both levels, and flat timing inherits the top's setup miss (`signoff/pending`). `signoff run --release` was not run, because both levels have open items. The commits after it change only the documents, the run records, the pending list and the code layout of the keep-out and grid checks (same verdicts), so `make signoff` at the release commit rebuilds run 12; with the top's two misses now in `signoff/pending`, its top verdict reads SIGNOFF OPEN instead of FAIL (checked on run 12's build with `--only slack,electrical`).
+Release 1.1 is the state of this repository at the commit that records run 14. Run 14 is one `make -j 2 signoff` from a clean checkout of commit `4b8d948` with `build/` linked to an empty folder, from 21:37 to 23:23. Its verdicts: `salmon_part` SIGNOFF PASS (28 checks passed), `salmon_top` SIGNOFF FAIL (28 checks passed; failed: clocks). **The design is not signed off.** At the top, five register clock pins on one `reg_clk` leaf have 173 ps of clock slew at the typical corner against sign-off's 150 ps; setup, hold, slew, DRC, LVS and every other sign-off check pass. The trunk report fails at both levels. The flat-timing step of `make signoff` stopped before it ran, on a missing dependency under `-j 2`; run on the same build afterwards, flat timing passes. `signoff run --release` was not run, because the trunk report, an item of the requirements, fails at both levels. The commits after `4b8d948` change only the documents, the run records and the pending list. Release 1.0 (tag `v1.0`, run 12) was recorded as not signed off: the top missed setup by 0.316 ns and the slew limit at 14 pins.
 
 ## Targets and results
 
-Figures come from run 12 ([runs/index.rst](runs/index.rst)) unless the row names another run. Sign-off figures come from `signoff run` on each level's final layout with its own extraction, at the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with the Grade 1 derates (late cells 1.1235, early 0.95, nets 1.05 and 0.95) and 0.25 ns setup uncertainty.
+Figures come from run 14 ([runs/index.rst](runs/index.rst)) unless the row names another run. Sign-off figures come from `signoff run` on each level's final layout with its own extraction, at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (minimum RC) for hold, with the Grade 1 derates (late cells 1.1235, early 0.95, nets 1.05 and 0.95) and 0.25 ns setup uncertainty. The partition of run 14 is bit-identical to that of runs 11 and 12 (final DEF and netlist).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 118 MHz (8.474 ns), setup met at every corner | partition +0.966 ns; **top -0.316 ns** (`rpt_ready` into the packer's report registers, 14 endpoints) | 12 |
-| hold | met at every corner and mode | partition +0.0125 ns; top +0.067 ns | 12 |
-| throughput | 16 samples per cycle (4 per partition) | 4.0 per partition, 16 at the top | 12, benches (`test=workload`) |
-| detection latency | at most 11 cycles | 11 cycles at most | 12, partition bench (`test=latency`) |
-| partition outline | 52% start utilization near 3:2, die at most 1,150,000 um2 | core 1285.92 x 858.06 um fixed at RTL freeze, die 1,149,471 um2; 26,968 placed cells | 12 |
-| top outline | die at most 6,760,000 um2 | 5394.24 x 1253.06 um; 16,968 placed cells besides the partitions | 12 |
-| northeast keep-out | side one fifth of the block height, empty below TopMetal1 | 250.615 um square on the 5 nm grid, nothing below TopMetal1 in the routed database and the GDS | 12 |
-| DRC, LVS, antennas | clean | both clean | 12 |
-| static IR drop | 1.5% a level | partition 0.071%; top 0.116% | 12 |
-| slew, capacitance, fanout | the libraries' limits | partition clean; **top 14 pins over the 1 ns slew limit** (partition outputs on long top nets, 1.15 ns) | 12 |
-| power | | partition 33.39 mW on the workload; whole block 153.07 mW | 12 |
-| clock trunks on Metal4/Metal5, double width and spacing | every net above the leaves and every net to a partition's clock pin, no violator | every trunk on the rule; **109 stretches below Metal4 on 61 of 238 partition trunks, 82 on 54 of 215 top trunks** | 12 |
-| scan | every chain shifts on the final netlists | partition 701, 701, 701, 698; top 2804, 2804, 2804, 2792, 660, 660, 658, 91: all pass | 12 |
-| four-state reset | no control output unknown after reset | passes | 12 |
-| flat timing across the hierarchy | met | boundary paths pass (into the partitions +1.482 ns setup, +0.128 ns hold); **slow setup -0.316 ns** is the top's own `rpt_ready` path | 12 |
-| mutants | 85% and 70% | partition 30/30 and 20/20; top 30/30 and 19/20 | 12 |
+| core clock | 118 MHz (8.474 ns), setup met at every corner | partition +0.966 ns; top +0.249 ns | 14 |
+| hold | met at every corner and mode | partition +0.0125 ns; top +0.081 ns | 14 |
+| throughput | 16 samples per cycle (4 per partition) | 4.0 per partition, 16 at the top | 14, benches (`test=workload`) |
+| detection latency | at most 11 cycles | 11 cycles at most | 14, partition bench (`test=latency`) |
+| partition outline | 52% start utilization near 3:2, die at most 1,150,000 um2 | core 1285.92 x 858.06 um fixed at RTL freeze, die 1,149,471 um2; 26,968 placed cells | 14 |
+| top outline | die at most 6,760,000 um2 | 5394.24 x 1253.06 um; 16,846 placed cells besides the partitions | 14 |
+| northeast keep-out | side one fifth of the block height, empty below TopMetal1 | 250.615 um square on the 5 nm grid, nothing below TopMetal1 in the routed database and the GDS | 14 |
+| DRC, LVS, antennas | clean | both clean | 14 |
+| static IR drop | 1.5% a level | partition 0.071%; top 0.115% | 14 |
+| slew, capacitance, fanout | the libraries' limits | partition clean; top clean; **clock-pin slew at the typical corner 173 ps at 5 `reg_clk` pins, limit 150 ps** | 14 |
+| power | | partition 33.39 mW on the workload; whole block 152.95 mW | 14 |
+| clock trunks on Metal4/Metal5, double width and spacing | every net above the leaves and every net to a partition's clock pin, no violator | every trunk on the rule; **109 stretches below Metal4 on 61 of 238 partition trunks, 66 on 44 of 215 top trunks** | 14 |
+| scan | every chain shifts on the final netlists | partition 701, 701, 701, 698; top 2804, 2804, 2804, 2792, 660, 660, 658, 91: all pass | 14 |
+| four-state reset | no control output unknown after reset | passes | 14 |
+| flat timing across the hierarchy | met | slow setup +0.249 ns, hold +0.206 ns; fast setup +2.521 ns, hold +0.020 ns; into the partitions setup +1.660 ns, hold +0.117 ns (run on run 14's build after `make signoff`, whose flat-timing step stopped on a missing dependency) | 14 |
+| mutants | 85% and 70% | partition 30/30 and 20/20; top 30/30 and 19/20 | 14 |
 
 ## Layout of the repository
 
@@ -39,7 +39,7 @@ Figures come from run 12 ([runs/index.rst](runs/index.rst)) unless the row names
 | `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | reference model (`salmon_model_pkg`) and the self-checking benches of both levels |
 | `constraints/` | Grade 1 settings and the SDC of each level, with the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages for each level; `flow/common/` holds what both levels use (extracted-limit repairs, trunk guides, derated timing models) |
+| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages for each level; `flow/common/` holds what both levels use (extracted-limit repairs, trunk guides, derated timing models) and the top's rebuffer-chain removal and reading of its parasitics |
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `scripts/` | the project's own checks: floorplan, keep-out, manufacturing grid, trunks, scan shift, four-state reset simulation, flat timing; path reports, timing excerpts and pictures |
 | `tests/` | the four-state bench, and in `tests/cases/` the bad inputs that each own check must catch |
@@ -62,7 +62,7 @@ Required tools, as installed on the project's machines: `signoff` (the project's
 | `make top-grid`, `make top-grid-test` | every supply shape and pin of the top's grid on the 5 nm manufacturing grid, and its bad case |
 | `make part-final`, `make top-gds` | one level to GDS (partition stages `-cts`, `-global-route`, `-route`, ECO and `-final`; top stages `-cts`, `-route`, `-droute`, `-reroute`, `-finish`, `-eco`, `-gds`) |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF (the top's with the keep-out cut out of its obstructions), Liberty (slow, typical, fast, derated, one session a corner), netlist, sign-off's SPEF at the slow and fast corners, SDC of each mode |
-| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, four-state and scan-shift checks with their bad cases, flat timing and the views; fails unless both levels pass and every check passes (about three and a half hours) |
+| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, four-state and scan-shift checks with their bad cases, flat timing and the views; fails unless both levels pass and every check passes (run 14: 1 h 45 min) |
 | `make part-trunk`, `make top-trunk`, `make part-trunk-test` | trunk report of each routed level, and its bad case |
 | `make top-keepout-final` | keep-out check of the routed top database and its GDS |
 | `make scan-shift`, `make scan-shift-test` | scan shift through every chain of netlists written from the databases named by `CHECK_PART_DB` and `CHECK_TOP_DB`, and its bad case |
@@ -76,13 +76,14 @@ The test command is `.ci/run`. It ends with a line `N passed, M failed`.
 
 The RTL is frozen at commit `6840ae9`, with one later change for a flat-timing miss: the channel's clock gate takes the reset release from a stage beside it (commit `ced5269`, specification section RTL freeze). A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: specification, interface and review documents; RTL of both levels; reference model and both benches (partition 10 runs, top 12); constraints by mode with the Grade 1 script; floorplan, grid, scan, clock trees, routing and GDS of both levels from one `make signoff`; the partition's whole sign-off (SIGNOFF PASS in runs 11 and 12); the partition's timing models derated and timed on sign-off's extraction, so that the top's sign-off sees boundary paths; flat timing with the top's port references, where the reset path into the partitions and the hold at `rpt_ready` now pass; the keep-out on the 5 nm grid without a snap stage; one script for the extracted-limit repairs; hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
+Closed: specification, interface and review documents; RTL of both levels; reference model and both benches (partition 10 runs, top 12); constraints by mode with the Grade 1 script; floorplan, grid, scan, clock trees, routing and GDS of both levels from one `make signoff`; the partition's whole sign-off (SIGNOFF PASS in runs 11, 12 and 14); the top's setup, hold and slew (run 14); the partition's timing models derated and timed on sign-off's extraction, so that the top's sign-off sees boundary paths; flat timing with the top's port references; the keep-out on the 5 nm grid without a snap stage; one script for the extracted-limit repairs; hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
 
-Open (`signoff/pending`, run records 10 to 12):
+The top's setup and slew misses of run 12 were closed in run 13 (`runs/r13_top_closure.rst`): the top's global route now leaves Metal2 and Metal3 more room (adjustments 0.45 and 0.3), which ended the detours of strip nets down the channels to the die's south edge; the finishing stage takes out the resizer's single-fanout rebuffer chains; the top stages from the global route on extract with the technology LEF's via resistance and read the extraction at each corner with sign-off's capacitance unit (1.12 at slow, 0.88 at fast), so that the flow's final slack equals sign-off's; the ECO stage sizes for setup on the finished routes and repairs hold with a delay cell at each endpoint's own pin. The partition's flow still reads its extraction as before (platform via values, one unit at both corners); its sign-off passes, so it was not rebuilt for this.
 
-- The top misses setup at the slow corner on the path from `rpt_ready` into the packer's report registers, where the resizer strung 13 single-fanout buffers (1.4 ns) before routing and the capture registers' clock arrives 0.5 ns before the port reference. Sizing on the extracted wires gained 8 ps, and removing the buffers inside an incremental global route stops the router (GRT-0703, run 11). A fix needs the placement of those registers or their clock, and a new run of the top.
-- The top's slew limit: partition outputs on long top nets (14 pins, 1.15 ns at worst), which the limit pass skips as block pins. Buffering them at the pin in the ECO stage left 2 pins over the limit on run 11's build; it is not in the flow yet, so that the release commit rebuilds run 12.
-- The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 near their sinks. Four ways of routing the trunks were tried (run 10); the flow keeps the guide cut, which never raised a router violation.
-- Flat timing shows the top's own setup miss above; the boundary paths pass.
+Open (`signoff/pending`, run records 10, 12 and 14):
 
-Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (run 12). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20; the draws of `--seed 1` to `3` leave three to four each, among them the new release stage stuck inactive (visible only for a reset held from power-up without a falling edge) and its `test_mode` arm (no bench sets `test_mode`). That rests on reading the RTL, not on a proof. The top run `reg_reset_slow_access` cannot provoke its case on this design, because no core access outlasts the front end's restart after a register-port reset.
+- The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 near their sinks. Four ways of routing the trunks were tried (run 10); the flow keeps the guide cut, which never raised a router violation. Run 14: 109 stretches on 61 of 238 partition trunks, 66 on 44 of 215 top trunks.
+- The top's clock-pin slew at the typical corner: 173 ps at five pins of the `reg_clk` leaf `clknet_4_6_0_reg_clk` (limit 150 ps, run 14). The leaf spans 1.4 mm from its buffer, and the routing around it raised its capacitance from 0.205 pF (run 12) to 0.269 pF.
+- `make signoff` computes flat timing's content stamp before the netlists it names are written, which under `-j 2` stopped the step in run 14.
+
+Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (runs 12 and 14). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20; the draws of `--seed 1` to `3` leave three to four each, among them the new release stage stuck inactive (visible only for a reset held from power-up without a falling edge) and its `test_mode` arm (no bench sets `test_mode`). That rests on reading the RTL, not on a proof. The top run `reg_reset_slow_access` cannot provoke its case on this design, because no core access outlasts the front end's restart after a register-port reset.
