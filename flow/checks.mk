@@ -55,6 +55,8 @@ $(FLAT_CORNERS:%=$(FLAT_BUILD)/stamps/%.sha): STAMP_INPUTS = scripts/flat_timing
   constraints/grade1.tcl $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) \
   $(if $(FLAT_PART_PARASITICS),$(FLAT_PART_PARASITICS)/$(FLAT_SPEF_$(basename $(notdir $@)))) \
   $(if $(FLAT_TOP_PARASITICS),$(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_$(basename $(notdir $@))))
+# the stamp reads the netlists, so they are written first (under -j 2 they were not, in run 14)
+$(FLAT_CORNERS:%=$(FLAT_BUILD)/stamps/%.sha): $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
 $(FLAT_REPORTS): $(FLAT_BUILD)/%.txt: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(FLAT_BUILD)/stamps/%.sha
 	FLAT_CORNER=$* FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  FLAT_PART_SPEF=$(if $(FLAT_PART_PARASITICS),$(FLAT_PART_PARASITICS)/$(FLAT_SPEF_$*)) \

@@ -33,6 +33,55 @@ global_route -start_incremental
 buffer_near_limits eco_limit salmon_part
 buffer_far_sram_pins RM_IHPSG13_* input eco_sram_in 150.0 8.0
 
+# A leaf of the register bridge's reg_clk tree spans 1.4 mm from its buffer (clknet_4_6_0_reg_clk: one sink
+# 440 um west of it, five 690 to 960 um east), and with the routing around it in run 14 its sinks' clock slew
+# at the typical corner was 173 ps against sign-off's 150. Each leaf's sinks more than reach um from its
+# driver get a buffer of their own at their centroid.
+proc buffer_far_clock_sinks {reach prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set origin [$driver getBBox]
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach sink $sinks {
+      set box [$sink getBBox]
+      if {abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin]) > $reach * $dbu} {
+        lappend far [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+        set sx [expr {$sx + [$box xMin]}]
+        set sy [expr {$sy + [$box yMin]}]
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set n [llength $far]
+    utl::info FLW 87 [format "%s: %d of %d sinks beyond %.0f um" [$net getName] $n [llength $sinks] $reach]
+    insert_buffer -load_pins $far -buffer_cell sg13g2_buf_8 -buffer_name ${prefix}_$count \
+      -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]]
+    incr count
+  }
+  utl::info FLW 88 "$count clock leaves split"
+}
+buffer_far_clock_sinks 500.0 eco_clock
+
 # setup once more on the finished routes, by sizing and pin swaps alone, so that every net keeps its wires and
 # its extracted parasitics; the finishing stage's reroute of its repairs and the trunks moved setup by up to
 # 0.24 ns (a trial on run 12's tree database: +0.258 ns after its repair, +0.014 ns once routed)

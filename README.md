@@ -8,6 +8,10 @@ Salmon-EDU is the multi-pulse echo detector of an automotive APD lidar receiver.
 
 Release 1.1 is the state of this repository at the commit that records run 14. Run 14 is one `make -j 2 signoff` from a clean checkout of commit `4b8d948` with `build/` linked to an empty folder, from 21:37 to 23:23. Its verdicts: `salmon_part` SIGNOFF PASS (28 checks passed), `salmon_top` SIGNOFF FAIL (28 checks passed; failed: clocks). **The design is not signed off.** At the top, five register clock pins on one `reg_clk` leaf have 173 ps of clock slew at the typical corner against sign-off's 150 ps; setup, hold, slew, DRC, LVS and every other sign-off check pass. The trunk report fails at both levels. The flat-timing step of `make signoff` stopped before it ran, on a missing dependency under `-j 2`; run on the same build afterwards, flat timing passes. `signoff run --release` was not run, because the trunk report, an item of the requirements, fails at both levels. The commits after `4b8d948` change only the documents, the run records and the pending list. Release 1.0 (tag `v1.0`, run 12) was recorded as not signed off: the top missed setup by 0.316 ns and the slew limit at 14 pins.
 
+### After release 1.1
+
+Two changes follow the release commit, neither yet in a clean run. The top's ECO stage splits each clock leaf whose sinks lie more than 500 um from its driver, with a buffer at the far sinks' centroid: on a copy of run 14's `10_final` (trial G in run 14's record) it split five leaves, and sign-off's clocks, slack, electrical and parasitics checks passed (setup +0.157 ns, hold +0.039 ns); no DRC, LVS or other check ran on it. The flat-timing stamps now wait for the netlists they read. With both, `signoff/pending` drops its rows for the top's clock slew and for flat timing; the trunk rows stay.
+
 ## Targets and results
 
 Figures come from run 14 ([runs/index.rst](runs/index.rst)) unless the row names another run. Sign-off figures come from `signoff run` on each level's final layout with its own extraction, at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (minimum RC) for hold, with the Grade 1 derates (late cells 1.1235, early 0.95, nets 1.05 and 0.95) and 0.25 ns setup uncertainty. The partition of run 14 is bit-identical to that of runs 11 and 12 (final DEF and netlist).
@@ -83,7 +87,7 @@ The top's setup and slew misses of run 12 were closed in run 13 (`runs/r13_top_c
 Open (`signoff/pending`, run records 10, 12 and 14):
 
 - The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 near their sinks. Four ways of routing the trunks were tried (run 10); the flow keeps the guide cut, which never raised a router violation. Run 14: 109 stretches on 61 of 238 partition trunks, 66 on 44 of 215 top trunks.
-- The top's clock-pin slew at the typical corner: 173 ps at five pins of the `reg_clk` leaf `clknet_4_6_0_reg_clk` (limit 150 ps, run 14). The leaf spans 1.4 mm from its buffer, and the routing around it raised its capacitance from 0.205 pF (run 12) to 0.269 pF.
-- `make signoff` computes flat timing's content stamp before the netlists it names are written, which under `-j 2` stopped the step in run 14.
+- The top's clock-pin slew at the typical corner: 173 ps at five pins of the `reg_clk` leaf `clknet_4_6_0_reg_clk` (limit 150 ps, run 14). The leaf spans 1.4 mm from its buffer, and the routing around it raised its capacitance from 0.205 pF (run 12) to 0.269 pF. The ECO stage's leaf split after release 1.1 passed sign-off's clocks check on a copy of run 14's database; a clean run with it is still to come.
+- In run 14 `make signoff` computed flat timing's content stamp before the netlists it names were written, which under `-j 2` stopped the step; the stamps wait for the netlists since release 1.1, not yet shown by a clean run.
 
 Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (runs 12 and 14). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20; the draws of `--seed 1` to `3` leave three to four each, among them the new release stage stuck inactive (visible only for a reset held from power-up without a falling edge) and its `test_mode` arm (no bench sets `test_mode`). That rests on reading the RTL, not on a proof. The top run `reg_reset_slow_access` cannot provoke its case on this design, because no core access outlasts the front end's restart after a register-port reset.
