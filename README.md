@@ -84,7 +84,7 @@ Closed: specification, interface and review documents; RTL of both levels; refer
 
 The top's setup and slew misses of run 12 were closed in run 13 (`runs/r13_top_closure.rst`): the top's global route now leaves Metal2 and Metal3 more room (adjustments 0.45 and 0.3), which ended the detours of strip nets down the channels to the die's south edge; the finishing stage takes out the resizer's single-fanout rebuffer chains; the top stages from the global route on extract with the technology LEF's via resistance and read the extraction at each corner with sign-off's capacitance unit (1.12 at slow, 0.88 at fast), so that the flow's final slack equals sign-off's; the ECO stage sizes for setup on the finished routes and repairs hold with a delay cell at each endpoint's own pin. The partition's flow still reads its extraction as before (platform via values, one unit at both corners); its sign-off passes, so it was not rebuilt for this.
 
-Open (`signoff/pending`, run records 10, 12 and 14):
+Open (run records 10, 12 and 14; the trunk rows are in `signoff/pending`, and the two items after them left it with their fixes after release 1.1):
 
 - The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 near their sinks. Four ways of routing the trunks were tried (run 10); the flow keeps the guide cut, which never raised a router violation. Run 14: 109 stretches on 61 of 238 partition trunks, 66 on 44 of 215 top trunks.
 - The top's clock-pin slew at the typical corner: 173 ps at five pins of the `reg_clk` leaf `clknet_4_6_0_reg_clk` (limit 150 ps, run 14). The leaf spans 1.4 mm from its buffer, and the routing around it raised its capacitance from 0.205 pF (run 12) to 0.269 pF. The ECO stage's leaf split after release 1.1 passed sign-off's clocks check on a copy of run 14's database; a clean run with it is still to come.
