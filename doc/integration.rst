@@ -3,7 +3,7 @@ Integration notes
 
 Salmon-EDU is delivered as one hard macro, ``salmon_top``, of 5394.24 by 1253.06 um. The four ``salmon_part`` partitions stand in a row along its south edge at x = 43.68, 1377.60, 2711.52 and 4045.44 um (y = 40.32 um, all in orientation R0), and the strip along the north edge holds the top's logic, the report buffer and the offset-code table. The receiver carries two copies of the macro, each serving eight APD channels. Ports, registers and report formats are given in the interface document, and this document gives what chip integration needs beyond it.
 
-Figures name the run of the run table (``runs/index.rst``) that made them. Run 14 is the release run of release 1.1, one ``make -j 2 signoff`` from a clean checkout of ``4b8d948``. Its partition is bit-identical to those of runs 11 and 12, so figures of the partition named run 11 or 12 below are run 14's as well. Its top was rebuilt with the changes of run 13 (global routing, extraction read as sign-off reads it, repairs in the finishing and ECO stages); the top's floorplan, pins, grid, placement and clock tree are built from the same inputs as in runs 11 and 12.
+Figures name the run of the run table (``runs/index.rst``) that made them. Run 15 is the release run of release 1.2, one ``make -j 2 signoff`` from a clean checkout of ``a52def0``. Its partition is built from the same inputs as in runs 11, 12 and 14 and gives the same sign-off figures, so figures of the partition named run 11, 12 or 14 below are run 15's as well. Its top is run 14's with the ECO stage's clock-leaf split; the top's floorplan, pins, grid, placement and clock tree are built from the same inputs as in runs 11, 12 and 14.
 
 Views
 -----
@@ -162,14 +162,14 @@ The static IR-drop limit of the block is 3%. Because the drops of the two levels
      - 1.5%
      - 0.115% (1.38 mV)
      - VDD
-     - 14
+     - 15
    * - sum
      - 3%
      - 0.186%
      -
-     - 14
+     - 15
 
-The two shares take the whole 3%, so the block's requirement leaves no allowance for a drop in the chip's grid ahead of the TopMetal2 pins. The whole block takes 152.95 mW on the workload, with each partition counted at the 33.39 mW of its own sign-off (run 14).
+The two shares take the whole 3%, so the block's requirement leaves no allowance for a drop in the chip's grid ahead of the TopMetal2 pins. The whole block takes 153.0 mW on the workload, with each partition counted at the 33.39 mW of its own sign-off (run 15).
 
 Clocks
 ------
@@ -193,7 +193,7 @@ Clocks
      - 20 MHz (50 ns)
      - register-port front end and scan chain 7
 
-The two clocks are asynchronous to each other, and the macro synchronizes every crossing itself. The insertion delay is the mean clock arrival at the top's registers (1,978 on ``core_clk``, 91 on ``reg_clk``) with sign-off's parasitics of the final layout (run 14). The port registers lie within 0.148 ns (``core_clk``) and 0.108 ns (``reg_clk``) of the mean at the slow corner. The partitions' registers sit a further 2.05 ns (slow), 1.28 ns (typical) or 0.85 ns (fast) behind the partition's clock pin (run 12), which the partition's Liberty carries in its arcs.
+The two clocks are asynchronous to each other, and the macro synchronizes every crossing itself. The insertion delay is the mean clock arrival at the top's registers (1,978 on ``core_clk``, 91 on ``reg_clk``) with sign-off's parasitics of the final layout (run 15). The port registers lie within 0.229 ns (``core_clk``) and 0.316 ns (``reg_clk``) of the mean at the slow corner; the ``reg_clk`` figure is a holding register on a leaf that the ECO stage split. The partitions' registers sit a further 2.05 ns (slow), 1.28 ns (typical) or 0.85 ns (fast) behind the partition's clock pin (run 12), which the partition's Liberty carries in its arcs.
 
 .. list-table::
    :header-rows: 1
@@ -204,15 +204,15 @@ The two clocks are asynchronous to each other, and the macro synchronizes every 
      - fast (ns)
      - run
    * - ``core_clk``
-     - 3.572
+     - 3.573
      - 2.300
-     - 1.600
-     - 14
+     - 1.601
+     - 15
    * - ``reg_clk``
-     - 1.311
-     - 0.827
-     - 0.561
-     - 14
+     - 1.327
+     - 0.837
+     - 0.568
+     - 15
 
 Inside both levels the clock trunks (every clock net above the leaves, and every net to a partition's ``core_clk`` pin) carry a non-default rule (``clock_trunk`` in the partition, ``clock_double`` in the top) that doubles the minimum width and spacing on Metal4 and Metal5 (0.4 um width, 0.42 um spacing). A trunk must run on Metal4 and Metal5 and may use Metal1 to Metal3 only within 6 um of one of its pins. ``scripts/trunk_report.tcl`` (``make part-trunk``, ``make top-trunk``) checks both rules.
 
@@ -232,16 +232,16 @@ Inside both levels the clock trunks (every clock net above the leaves, and every
      - fails
      - 11
    * - ``salmon_top``
+     - 216
      - 215
-     - 215
-     - 66 on 44 nets (13 on Metal2, 53 on Metal3)
+     - 63 on 44 nets (10 on Metal2, 53 on Metal3); ``net11430``, made by the ECO stage's leaf split, without the rule
      - fails
-     - 14
+     - 15
 
 Port timing
 -----------
 
-A port budget is the delay outside the macro. It is counted from the mean clock arrival at the macro's own registers (``at_mean_arrival`` in ``constraints/salmon_top.sdc``), which is the insertion delay given under Clocks. An input budget runs from the launching edge at that instant to the pin, and an output budget from the pin to the capturing edge at that instant. The chip's registers on these paths must therefore be clocked at about the macro's insertion delay, or the difference comes out of the budget. The port registers of the macro lie within 0.148 ns of the mean on ``core_clk`` and 0.108 ns on ``reg_clk`` at the slow corner (run 14). Every minimum delay is 0 ns from the same reference. Every input is driven by ``sg13g2_buf_2`` and every output carries 20 fF.
+A port budget is the delay outside the macro. It is counted from the mean clock arrival at the macro's own registers (``at_mean_arrival`` in ``constraints/salmon_top.sdc``), which is the insertion delay given under Clocks. An input budget runs from the launching edge at that instant to the pin, and an output budget from the pin to the capturing edge at that instant. The chip's registers on these paths must therefore be clocked at about the macro's insertion delay, or the difference comes out of the budget. The port registers of the macro lie within 0.229 ns of the mean on ``core_clk`` and 0.316 ns on ``reg_clk`` at the slow corner (run 15). Every minimum delay is 0 ns from the same reference. Every input is driven by ``sg13g2_buf_2`` and every output carries 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ The northeast corner of the macro is kept free for the chip's process and temper
    * - y
      - 1002.445 to 1253.060
 
-Inside the square the macro has no rows, cells, supply stripes or pins, and no shape on any layer below TopMetal1. ``scripts/check_keepout.py`` checks the routed database and the GDS for these, and also that a hard placement blockage and Metal1 to Metal5 routing blockages cover the square. The monitor may be placed there, and only TopMetal1 and TopMetal2 (with TopVia2 between them) may cross the square. Runs 11, 12 and 14 are built on the rounded square, and in run 14's routed database and GDS no shape of the macro below TopMetal1 lies in the square.
+Inside the square the macro has no rows, cells, supply stripes or pins, and no shape on any layer below TopMetal1. ``scripts/check_keepout.py`` checks the routed database and the GDS for these, and also that a hard placement blockage and Metal1 to Metal5 routing blockages cover the square. The monitor may be placed there, and only TopMetal1 and TopMetal2 (with TopVia2 between them) may cross the square. Runs 11, 12, 14 and 15 are built on the rounded square, and in run 15's routed database and GDS no shape of the macro below TopMetal1 lies in the square.
 
 The LEF of ``make views`` obstructs every layer from Metal1 to TopMetal2 over the outline except the square. ``flow/views.tcl`` (``cut_keepout``) cuts the square out of each obstruction after the abstract is written, so the chip's placer and router see it as free.
 
@@ -380,44 +380,44 @@ Verification status
      - run
    * - ``signoff run signoff/salmon_part.toml``
      - SIGNOFF PASS, 28 passed
-     - 12, 14
+     - 12, 14, 15
    * - ``signoff run signoff/salmon_top.toml``, with the partition's sign-off read by its ``levels`` check
-     - SIGNOFF FAIL, 28 passed, ``clocks`` fails (clock-pin slew at the typical corner)
-     - 14
+     - SIGNOFF PASS, 29 passed
+     - 15
    * - sign-off DRC of the partition (862 KLayout rules)
      - 0 violations
-     - 12, 14
+     - 12, 14, 15
    * - sign-off LVS of the partition (67,559 instances, 27,236 nets, 261 ports)
      - passes
-     - 12, 14
+     - 12, 14, 15
    * - sign-off DRC and LVS of the top
      - 0 violations; passes
-     - 14
+     - 15
    * - keep-out and supply grid on the routed database (``scripts/check_keepout.py`` and ``scripts/check_grid.py`` as ``make top-keepout-final`` runs them)
      - passes
-     - 14
+     - 15
    * - keep-out on the GDS (``scripts/check_keepout.py``)
      - passes
-     - 14
+     - 15
    * - scan shift of every chain (``make scan-shift``)
      - passes
-     - 14
+     - 15
    * - four-state reset simulation (``make xcheck``)
      - passes
-     - 14
+     - 15
    * - trunk report (``make part-trunk``, ``make top-trunk``)
      - fails at both levels
-     - 14
+     - 15
    * - flat timing across the hierarchy (``make flat-timing``), both levels' sign-off SPEF
-     - passes, run on run 14's build after ``make signoff``, whose flat-timing step stopped on a missing dependency: slow setup +0.249 ns, fast hold +0.020 ns; into the partitions setup +1.660 ns, hold +0.117 ns
-     - 14
+     - passes: slow setup +0.157 ns, fast hold +0.020 ns; into the partitions setup +1.658 ns, hold +0.117 ns
+     - 15
 
-The design is not signed off. In run 14 the top passes setup (+0.249 ns), hold (+0.081 ns), the slew, capacitance and fanout limits, DRC and LVS, and misses one sign-off item: five register clock pins on the ``reg_clk`` leaf ``clknet_4_6_0_reg_clk`` have 173 ps of clock slew at the typical corner, against 150 ps. The trunk report fails at both levels. These misses are listed in ``signoff/pending``. Run 12 (release 1.0), built before the changes of run 13, missed setup by 0.316 ns and the slew limit at 14 pins.
+The design is not signed off. In run 15 both levels pass every sign-off check (top: setup +0.157 ns, hold +0.039 ns, worst clock-pin slew 62.7 ps at the typical corner), but the trunk report fails at both levels; it is listed in ``signoff/pending``. Release 1.1 (run 14) missed the clock-pin slew at the top (173 ps against 150 ps), and release 1.0 (run 12) the top's setup (by 0.316 ns) and slew limits.
 
 These were not run or not checked:
 
 - The flow's own LVS (``make lvs`` of ORFS) does not run as installed, because the platform leaves ``KLAYOUT_LVS_FILE`` unset. It is not used, and sign-off's LVS is the check of record.
-- The top's DRC and LVS (both clean in run 14) treat the partitions and the SRAMs as black boxes. The partition is checked by its own sign-off run, and the SRAMs are the kit's layouts.
+- The top's DRC and LVS (both clean in run 15) treat the partitions and the SRAMs as black boxes. The partition is checked by its own sign-off run, and the SRAMs are the kit's layouts.
 - Sign-off's DRC does not check metal density.
 - The IR drop is static only, and the chip's grid is not part of it.
-- Run 14's own checks all ran but flat timing, which ran after it on its build: the trunk report fails as above; flat timing, scan shift, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass. Its views were built; their content was not inspected beyond the logs.
+- Run 15's own checks all ran: the trunk report fails as above; flat timing, scan shift, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass. Its views were built; their content was not inspected beyond the logs.

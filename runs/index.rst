@@ -171,3 +171,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - partition 398,587, top 285,153
      - 26,968 and 16,846
      - ``r14_release_signoff.rst``, ``r14_timing.rst``, ``r14_trunk_report.txt``
+   * - 15
+     - both levels, release run: ``make signoff`` from a clean checkout (``a52def0``)
+     - GDS, whole sign-off of both levels, own checks, views
+     - partition +0.966, top +0.157 (sign-off)
+     - 0
+     - partition +0.0125, top +0.039 (sign-off)
+     - 0
+     - 0 router, 0 antenna, drc and lvs pass
+     - partition 398,587, top 285,336
+     - 26,968 and 16,853
+     - ``r15_release_signoff.rst``, ``r15_timing.rst``, ``r15_trunk_report.txt``

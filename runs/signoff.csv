@@ -14,16 +14,16 @@ salmon_part,synth_cells,20856
 salmon_part,timed_endpoints,12468
 salmon_part,wire_length_um,1.38017e+06
 salmon_top,bench_samples_per_cycle,16
-salmon_top,cell_area_um2,285153
+salmon_top,cell_area_um2,285336
 salmon_top,core_area_um2,6.6749e+06
 salmon_top,die_area_um2,6.75931e+06
 salmon_top,excepted_endpoints,336
 salmon_top,exceptions,9
-salmon_top,hold_slack_ns,0.080737
+salmon_top,hold_slack_ns,0.038851
 salmon_top,max_delays_ns,45.422
 salmon_top,period_ns,8.474
-salmon_top,power_mw,152.952
-salmon_top,setup_slack_ns,0.248773
+salmon_top,power_mw,153.005
+salmon_top,setup_slack_ns,0.157029
 salmon_top,synth_cells,9844
 salmon_top,timed_endpoints,9788
-salmon_top,wire_length_um,2.14e+06
+salmon_top,wire_length_um,2.14023e+06

@@ -4,36 +4,32 @@ Salmon-EDU is the multi-pulse echo detector of an automotive APD lidar receiver.
 
 <img src="runs/salmon_top_route.png" alt="salmon_top routed" width="640">
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the state of this repository at the commit that records run 14. Run 14 is one `make -j 2 signoff` from a clean checkout of commit `4b8d948` with `build/` linked to an empty folder, from 21:37 to 23:23. Its verdicts: `salmon_part` SIGNOFF PASS (28 checks passed), `salmon_top` SIGNOFF FAIL (28 checks passed; failed: clocks). **The design is not signed off.** At the top, five register clock pins on one `reg_clk` leaf have 173 ps of clock slew at the typical corner against sign-off's 150 ps; setup, hold, slew, DRC, LVS and every other sign-off check pass. The trunk report fails at both levels. The flat-timing step of `make signoff` stopped before it ran, on a missing dependency under `-j 2`; run on the same build afterwards, flat timing passes. `signoff run --release` was not run, because the trunk report, an item of the requirements, fails at both levels. The commits after `4b8d948` change only the documents, the run records and the pending list. Release 1.0 (tag `v1.0`, run 12) was recorded as not signed off: the top missed setup by 0.316 ns and the slew limit at 14 pins.
-
-### After release 1.1
-
-Two changes follow the release commit, neither yet in a clean run. The top's ECO stage splits each clock leaf whose sinks lie more than 500 um from its driver, with a buffer at the far sinks' centroid: on a copy of run 14's `10_final` (trial G in run 14's record) it split five leaves, and sign-off's clocks, slack, electrical and parasitics checks passed (setup +0.157 ns, hold +0.039 ns); no DRC, LVS or other check ran on it. The flat-timing stamps now wait for the netlists they read. With both, `signoff/pending` drops its rows for the top's clock slew and for flat timing; the trunk rows stay.
+Release 1.2 is the state of this repository at the commit that records run 15. Run 15 is one `make -j 2 signoff` from a clean checkout of commit `a52def0` with `build/` linked to an empty folder, from 00:22 to 02:36. Its verdicts: `salmon_part` SIGNOFF PASS (28 checks passed), `salmon_top` SIGNOFF PASS (29 checks passed). Flat timing, scan shift through every chain, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass on that build, and the views were built. **The design is not signed off:** the trunk report, an item of the requirements, fails at both levels (stretches of trunk wire on Metal2 and Metal3 away from their pins), and `make signoff` exits with an error for it. `signoff run --release` was not run, because that item is open at both levels. The commits after `a52def0` up to the release commit change only the documents and the run records. Release 1.1 (tag `v1.1`, run 14) missed the clock-pin slew at the top, and release 1.0 (tag `v1.0`, run 12) the top's setup and slew limits.
 
 ## Targets and results
 
-Figures come from run 14 ([runs/index.rst](runs/index.rst)) unless the row names another run. Sign-off figures come from `signoff run` on each level's final layout with its own extraction, at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (minimum RC) for hold, with the Grade 1 derates (late cells 1.1235, early 0.95, nets 1.05 and 0.95) and 0.25 ns setup uncertainty. The partition of run 14 is bit-identical to that of runs 11 and 12 (final DEF and netlist).
+Figures come from run 15 ([runs/index.rst](runs/index.rst)) unless the row names another run. Sign-off figures come from `signoff run` on each level's final layout with its own extraction, at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (minimum RC) for hold, with the Grade 1 derates (late cells 1.1235, early 0.95, nets 1.05 and 0.95) and 0.25 ns setup uncertainty. The partition's sign-off figures in runs 11, 12, 14 and 15 are the same; its final DEF and netlist were bit-identical in runs 11, 12 and 14.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 118 MHz (8.474 ns), setup met at every corner | partition +0.966 ns; top +0.249 ns | 14 |
-| hold | met at every corner and mode | partition +0.0125 ns; top +0.081 ns | 14 |
-| throughput | 16 samples per cycle (4 per partition) | 4.0 per partition, 16 at the top | 14, benches (`test=workload`) |
-| detection latency | at most 11 cycles | 11 cycles at most | 14, partition bench (`test=latency`) |
-| partition outline | 52% start utilization near 3:2, die at most 1,150,000 um2 | core 1285.92 x 858.06 um fixed at RTL freeze, die 1,149,471 um2; 26,968 placed cells | 14 |
-| top outline | die at most 6,760,000 um2 | 5394.24 x 1253.06 um; 16,846 placed cells besides the partitions | 14 |
-| northeast keep-out | side one fifth of the block height, empty below TopMetal1 | 250.615 um square on the 5 nm grid, nothing below TopMetal1 in the routed database and the GDS | 14 |
-| DRC, LVS, antennas | clean | both clean | 14 |
-| static IR drop | 1.5% a level | partition 0.071%; top 0.115% | 14 |
-| slew, capacitance, fanout | the libraries' limits | partition clean; top clean; **clock-pin slew at the typical corner 173 ps at 5 `reg_clk` pins, limit 150 ps** | 14 |
-| power | | partition 33.39 mW on the workload; whole block 152.95 mW | 14 |
-| clock trunks on Metal4/Metal5, double width and spacing | every net above the leaves and every net to a partition's clock pin, no violator | every trunk on the rule; **109 stretches below Metal4 on 61 of 238 partition trunks, 66 on 44 of 215 top trunks** | 14 |
-| scan | every chain shifts on the final netlists | partition 701, 701, 701, 698; top 2804, 2804, 2804, 2792, 660, 660, 658, 91: all pass | 14 |
-| four-state reset | no control output unknown after reset | passes | 14 |
-| flat timing across the hierarchy | met | slow setup +0.249 ns, hold +0.206 ns; fast setup +2.521 ns, hold +0.020 ns; into the partitions setup +1.660 ns, hold +0.117 ns (run on run 14's build after `make signoff`, whose flat-timing step stopped on a missing dependency) | 14 |
-| mutants | 85% and 70% | partition 30/30 and 20/20; top 30/30 and 19/20 | 14 |
+| core clock | 118 MHz (8.474 ns), setup met at every corner | partition +0.966 ns; top +0.157 ns | 15 |
+| hold | met at every corner and mode | partition +0.0125 ns; top +0.039 ns | 15 |
+| throughput | 16 samples per cycle (4 per partition) | 4.0 per partition, 16 at the top | 15, benches (`test=workload`) |
+| detection latency | at most 11 cycles | 11 cycles at most | 15, partition bench (`test=latency`) |
+| partition outline | 52% start utilization near 3:2, die at most 1,150,000 um2 | core 1285.92 x 858.06 um fixed at RTL freeze, die 1,149,471 um2; 26,968 placed cells | 15 |
+| top outline | die at most 6,760,000 um2 | 5394.24 x 1253.06 um; 16,853 placed cells besides the partitions | 15 |
+| northeast keep-out | side one fifth of the block height, empty below TopMetal1 | 250.615 um square on the 5 nm grid, nothing below TopMetal1 in the routed database and the GDS | 15 |
+| DRC, LVS, antennas | clean | both clean | 15 |
+| static IR drop | 1.5% a level | partition 0.071%; top 0.115% | 15 |
+| slew, capacitance, fanout | the libraries' limits | both clean; worst clock-pin slew at the typical corner 62.7 ps (limit 150 ps) | 15 |
+| power | | partition 33.39 mW on the workload; whole block 153.0 mW | 15 |
+| clock trunks on Metal4/Metal5, double width and spacing | every net above the leaves and every net to a partition's clock pin, no violator | **partition: 109 stretches below Metal4 on 61 of 238 trunks; top: 63 stretches on 44 of 216 trunks, and one trunk (`net11430`, made by the ECO stage's leaf split) without the rule** | 15 |
+| scan | every chain shifts on the final netlists | partition 701, 701, 701, 698; top 2804, 2804, 2804, 2792, 660, 660, 658, 91: all pass | 15 |
+| four-state reset | no control output unknown after reset | passes | 15 |
+| flat timing across the hierarchy | met | slow setup +0.157 ns, hold +0.206 ns; fast setup +2.517 ns, hold +0.020 ns; into the partitions setup +1.658 ns, hold +0.117 ns | 15 |
+| mutants | 85% and 70% | partition 30/30 and 20/20; top 30/30 and 19/20 | 15 |
 
 ## Layout of the repository
 
@@ -66,7 +62,7 @@ Required tools, as installed on the project's machines: `signoff` (the project's
 | `make top-grid`, `make top-grid-test` | every supply shape and pin of the top's grid on the 5 nm manufacturing grid, and its bad case |
 | `make part-final`, `make top-gds` | one level to GDS (partition stages `-cts`, `-global-route`, `-route`, ECO and `-final`; top stages `-cts`, `-route`, `-droute`, `-reroute`, `-finish`, `-eco`, `-gds`) |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF (the top's with the keep-out cut out of its obstructions), Liberty (slow, typical, fast, derated, one session a corner), netlist, sign-off's SPEF at the slow and fast corners, SDC of each mode |
-| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, four-state and scan-shift checks with their bad cases, flat timing and the views; fails unless both levels pass and every check passes (run 14: 1 h 45 min) |
+| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, four-state and scan-shift checks with their bad cases, flat timing and the views; fails unless both levels pass and every check passes (run 14: 1 h 45 min; run 15, beside other work: 2 h 14 min) |
 | `make part-trunk`, `make top-trunk`, `make part-trunk-test` | trunk report of each routed level, and its bad case |
 | `make top-keepout-final` | keep-out check of the routed top database and its GDS |
 | `make scan-shift`, `make scan-shift-test` | scan shift through every chain of netlists written from the databases named by `CHECK_PART_DB` and `CHECK_TOP_DB`, and its bad case |
@@ -80,14 +76,13 @@ The test command is `.ci/run`. It ends with a line `N passed, M failed`.
 
 The RTL is frozen at commit `6840ae9`, with one later change for a flat-timing miss: the channel's clock gate takes the reset release from a stage beside it (commit `ced5269`, specification section RTL freeze). A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: specification, interface and review documents; RTL of both levels; reference model and both benches (partition 10 runs, top 12); constraints by mode with the Grade 1 script; floorplan, grid, scan, clock trees, routing and GDS of both levels from one `make signoff`; the partition's whole sign-off (SIGNOFF PASS in runs 11, 12 and 14); the top's setup, hold and slew (run 14); the partition's timing models derated and timed on sign-off's extraction, so that the top's sign-off sees boundary paths; flat timing with the top's port references; the keep-out on the 5 nm grid without a snap stage; one script for the extracted-limit repairs; hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
+Closed: specification, interface and review documents; RTL of both levels; reference model and both benches (partition 10 runs, top 12); constraints by mode with the Grade 1 script; floorplan, grid, scan, clock trees, routing and GDS of both levels from one `make signoff`; the partition's whole sign-off (SIGNOFF PASS in runs 11, 12, 14 and 15); the top's whole sign-off (SIGNOFF PASS in run 15, after the ECO stage's clock-leaf split); the partition's timing models derated and timed on sign-off's extraction, so that the top's sign-off sees boundary paths; flat timing with the top's port references; the keep-out on the 5 nm grid without a snap stage; one script for the extracted-limit repairs; hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
 
 The top's setup and slew misses of run 12 were closed in run 13 (`runs/r13_top_closure.rst`): the top's global route now leaves Metal2 and Metal3 more room (adjustments 0.45 and 0.3), which ended the detours of strip nets down the channels to the die's south edge; the finishing stage takes out the resizer's single-fanout rebuffer chains; the top stages from the global route on extract with the technology LEF's via resistance and read the extraction at each corner with sign-off's capacitance unit (1.12 at slow, 0.88 at fast), so that the flow's final slack equals sign-off's; the ECO stage sizes for setup on the finished routes and repairs hold with a delay cell at each endpoint's own pin. The partition's flow still reads its extraction as before (platform via values, one unit at both corners); its sign-off passes, so it was not rebuilt for this.
 
-Open (run records 10, 12 and 14; the trunk rows are in `signoff/pending`, and the two items after them left it with their fixes after release 1.1):
+Open (run records 10 and 15; the trunk rows are in `signoff/pending`):
 
-- The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 near their sinks. Four ways of routing the trunks were tried (run 10); the flow keeps the guide cut, which never raised a router violation. Run 14: 109 stretches on 61 of 238 partition trunks, 66 on 44 of 215 top trunks.
-- The top's clock-pin slew at the typical corner: 173 ps at five pins of the `reg_clk` leaf `clknet_4_6_0_reg_clk` (limit 150 ps, run 14). The leaf spans 1.4 mm from its buffer, and the routing around it raised its capacitance from 0.205 pF (run 12) to 0.269 pF. The ECO stage's leaf split after release 1.1 passed sign-off's clocks check on a copy of run 14's database; a clean run with it is still to come.
-- In run 14 `make signoff` computed flat timing's content stamp before the netlists it names were written, which under `-j 2` stopped the step; the stamps wait for the netlists since release 1.1, not yet shown by a clean run.
+- The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 away from their pins. Four ways of routing the trunks were tried (run 10); the flow keeps the guide cut, which never raised a router violation. Run 15: 109 stretches on 61 of 238 partition trunks, 63 on 44 of 216 top trunks.
+- Run 15's top has one trunk without the double rule (`net11430`, between a buffer of the ECO stage's leaf split and a wire buffer of the finishing stage): the rule is assigned in the clock tree stage only, and the ECO stage has to assign it again after its last netlist change.
 
 Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (runs 12 and 14). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20; the draws of `--seed 1` to `3` leave three to four each, among them the new release stage stuck inactive (visible only for a reset held from power-up without a falling edge) and its `test_mode` arm (no bench sets `test_mode`). That rests on reading the RTL, not on a proof. The top run `reg_reset_slow_access` cannot provoke its case on this design, because no core access outlasts the front end's restart after a register-port reset.
