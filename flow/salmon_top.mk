@@ -99,7 +99,7 @@ top-grid-test:
 
 top-cts: $(TOP_BUILD)/6_cts.odb
 
-$(TOP_BUILD)/stamps/6_cts.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/cts.tcl
+$(TOP_BUILD)/stamps/6_cts.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/trunk_rule.tcl
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_PART_VIEWS)/salmon_part_fast.lib $(TOP_BUILD)/stamps/6_cts.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/6_cts.log $(TOP_FLOW)/cts.tcl
 
@@ -131,7 +131,7 @@ $(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/9_route.odb $(TOP_BUILD)/stamps/10_final
 top-eco: $(TOP_BUILD)/11_final.odb
 
 # the last slew and capacitance misses, repaired on the finished database's extracted wires
-$(TOP_BUILD)/stamps/11_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/eco.tcl \
+$(TOP_BUILD)/stamps/11_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/trunk_rule.tcl \
   flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
 $(TOP_BUILD)/11_final.odb: $(TOP_BUILD)/10_final.odb $(TOP_BUILD)/stamps/11_final.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/11_final.log $(TOP_FLOW)/eco.tcl

@@ -93,3 +93,12 @@ The trunk without the rule
 (``sg13g2_buf_16``), a wire buffer that the finishing stage had put on the leaf, and to nothing else. It is
 therefore a net above the leaves, but the rule is assigned only in the clock tree stage, so the ECO stage has to
 assign it again after its last netlist change and before it routes.
+
+After the release commit the rule is assigned by one procedure, ``flow/salmon_top/trunk_rule.tcl``, which the
+clock tree stage and the ECO stage both call, the ECO stage after its last netlist change (trial H: the ECO stage
+with 6 threads on a copy of this run's ``10_final``)::
+
+   [INFO FLW-0089] 216 clock nets above the leaves carry clock_double, 1 of them new
+   216 trunk nets, 63 violations
+
+No trunk is without the rule; the 63 stretches below Metal4 remain. Trial H ran no sign-off check.

@@ -1,4 +1,5 @@
 source $::env(TOP_FLOW)/stage.tcl
+source $::env(TOP_FLOW)/trunk_rule.tcl
 read_corners
 read_db $::env(TOP_BUILD)/5_place.odb
 read_sdc $::env(TOP_SDC)
@@ -179,30 +180,7 @@ global_connect
 # tree nets above the leaves get double width and spacing
 create_ndr -name clock_double -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
 set rule [$block findNonDefaultRule clock_double]
-set upper 0
-set nets [list [[$block findBTerm core_clk] getNet] [[$block findBTerm reg_clk] getNet]]
-while {[llength $nets] > 0} {
-  set nets [lassign $nets net]
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-      lappend nets [[$inst findITerm [expr {[string match *buf* $master] ? "X" : "Y"}]] getNet]
-    } elseif {$master eq "sg13g2_slgcp_1"} {
-      lappend nets [[$inst findITerm GCLK] getNet]
-    } elseif {$master ne "salmon_part"} {
-      set leaf 1
-    }
-  }
-  if {!$leaf} {
-    $net setNonDefaultRule $rule
-    incr upper
-  }
-}
+set upper [lindex [assign_trunk_rule $rule] 0]
 utl::info FLW 47 "$upper clock nets above the leaves carry clock_double"
 
 write_db $::env(TOP_BUILD)/6_cts.odb

@@ -1,6 +1,7 @@
 source $::env(TOP_FLOW)/stage.tcl
 source flow/common/repair_limits.tcl
 source flow/common/trunk_guides.tcl
+source $::env(TOP_FLOW)/trunk_rule.tcl
 read_corners
 read_db $::env(TOP_BUILD)/10_final.odb
 source $platform/setRC.tcl
@@ -110,6 +111,11 @@ foreach name $endpoints {
   incr delays
 }
 utl::info FLW 85 "$delays delay cells at endpoints under the hold margin"
+
+# a split leaf's new buffer can drive only a wire buffer of the finishing stage (run 15: net11430 without
+# the rule), so the tree above the leaves is ruled again before it is routed
+lassign [assign_trunk_rule [$block findNonDefaultRule clock_double]] upper added
+utl::info FLW 89 "$upper clock nets above the leaves carry clock_double, $added of them new"
 
 # only new and resized cells move, and the nets they touch lose their wires
 set nets {}

@@ -83,6 +83,6 @@ The top's setup and slew misses of run 12 were closed in run 13 (`runs/r13_top_c
 Open (run records 10 and 15; the trunk rows are in `signoff/pending`):
 
 - The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 away from their pins. Four ways of routing the trunks were tried (run 10); the flow keeps the guide cut, which never raised a router violation. Run 15: 109 stretches on 61 of 238 partition trunks, 63 on 44 of 216 top trunks.
-- Run 15's top has one trunk without the double rule (`net11430`, between a buffer of the ECO stage's leaf split and a wire buffer of the finishing stage): the rule is assigned in the clock tree stage only, and the ECO stage has to assign it again after its last netlist change.
+- Run 15's top has one trunk without the double rule (`net11430`, between a buffer of the ECO stage's leaf split and a wire buffer of the finishing stage), because the rule was assigned in the clock tree stage only. After release 1.2 one procedure (`flow/salmon_top/trunk_rule.tcl`) assigns it in the clock tree stage and again in the ECO stage before it routes; the ECO stage run on a copy of run 15's `10_final` ruled the one new trunk, and the trunk report then found 216 trunks, all on the rule, with 63 stretches (trial H in `runs/r15_release_signoff.rst`). No clean run has it yet.
 
 Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (runs 12 and 14). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20; the draws of `--seed 1` to `3` leave three to four each, among them the new release stage stuck inactive (visible only for a reset held from power-up without a falling edge) and its `test_mode` arm (no bench sets `test_mode`). That rests on reading the RTL, not on a proof. The top run `reg_reset_slow_access` cannot provoke its case on this design, because no core access outlasts the front end's restart after a register-port reset.
