@@ -182,3 +182,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - partition 398,587, top 285,336
      - 26,968 and 16,853
      - ``r15_release_signoff.rst``, ``r15_timing.rst``, ``r15_trunk_report.txt``
+   * - 16
+     - ``salmon_part`` and ``salmon_top``, trunk routing trials: trunks routed again with the layer range, and a trunk rule wide on Metal2 and Metal3
+     - partition final database and sign-off (trial P); top rerouting stage (trial T1, unfinished)
+     - trial P +0.788 (sign-off)
+     - 0
+     - trial P +0.001 (sign-off)
+     - 0
+     - trial P: 0 router, 1 antenna; T1 not converged
+     - trial P 398,810
+     - 
+     - ``r16_trunk_rules.rst``

@@ -88,6 +88,13 @@ foreach inst [$block getInsts] {
 }
 global_connect
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+# the rerouted nets can break the antenna rule again; a diode at the pin and another routing pass mend them
+set round 0
+while {[check_antennas] && $round < 2} {
+  repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+  detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+  incr round
+}
 set markers [regexp -all -line {^violation type:} [read [set drc [open $reports/5_route_drc.rpt]]]]
 close $drc
 utl::info FLW 63 "$markers router violations"

@@ -80,9 +80,10 @@ Closed: specification, interface and review documents; RTL of both levels; refer
 
 The top's setup and slew misses of run 12 were closed in run 13 (`runs/r13_top_closure.rst`): the top's global route now leaves Metal2 and Metal3 more room (adjustments 0.45 and 0.3), which ended the detours of strip nets down the channels to the die's south edge; the finishing stage takes out the resizer's single-fanout rebuffer chains; the top stages from the global route on extract with the technology LEF's via resistance and read the extraction at each corner with sign-off's capacitance unit (1.12 at slow, 0.88 at fast), so that the flow's final slack equals sign-off's; the ECO stage sizes for setup on the finished routes and repairs hold with a delay cell at each endpoint's own pin. The partition's flow still reads its extraction as before (platform via values, one unit at both corners); its sign-off passes, so it was not rebuilt for this.
 
-Open (run records 10 and 15; the trunk rows are in `signoff/pending`):
+Open (run records 10, 15 and 16; the trunk rows are in `signoff/pending`):
 
-- The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 away from their pins. Four ways of routing the trunks were tried (run 10); the flow keeps the guide cut, which never raised a router violation. Run 15: 109 stretches on 61 of 238 partition trunks, 63 on 44 of 216 top trunks.
+- The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 away from their pins. Four ways of routing the trunks were tried in run 10, and two more in run 16; the flow keeps the guide cut, which never raised a router violation. Run 15: 109 stretches on 61 of 238 partition trunks, 63 on 44 of 216 top trunks. In run 16 a trunk rule that is also wide on Metal2 and Metal3 (1.38 um width, 2.0 um spacing; the router narrows it at the pins) left 3 stretches on the partition with a clean router result through its whole flow, but its sign-off hold margin fell to +0.001 ns and at the top the router had not converged after 35 passes of the rerouting stage; it is not in the flow. Routing the straying trunks again with the router's layer range set to Metal4 and Metal5 cleared them, but the router did not reach zero violations around them.
+- The partition's final routing stage only reported its antenna violations; since run 16 it repairs them as the top's stages do (trial P left one there). Run 15's flow has none at that point, so its result does not change; no clean run has the loop yet.
 - Run 15's top has one trunk without the double rule (`net11430`, between a buffer of the ECO stage's leaf split and a wire buffer of the finishing stage), because the rule was assigned in the clock tree stage only. After release 1.2 one procedure (`flow/salmon_top/trunk_rule.tcl`) assigns it in the clock tree stage and again in the ECO stage before it routes; the ECO stage run on a copy of run 15's `10_final` ruled the one new trunk, and the trunk report then found 216 trunks, all on the rule, with 63 stretches (trial H in `runs/r15_release_signoff.rst`). No clean run has it yet.
 
 Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (runs 12 and 14). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20; the draws of `--seed 1` to `3` leave three to four each, among them the new release stage stuck inactive (visible only for a reset held from power-up without a falling edge) and its `test_mode` arm (no bench sets `test_mode`). That rests on reading the RTL, not on a proof. The top run `reg_reset_slow_access` cannot provoke its case on this design, because no core access outlasts the front end's restart after a register-port reset.
