@@ -117,6 +117,7 @@ the final database again in trial P's build with the loop::
 
    ANT-0002 Found 1 net violations. / GRT-0015 Inserted 1 diodes. / router 18, 7, 6, 3, 2, 2, 0 / ANT-0002 Found 0 net violations.
    signoff run --only antenna,routing: PASS antenna 1 of 1, PASS routing 6 of 6
+   signoff run --only parasitics,slack: PASS slack 42 of 42, setup_slack_ns=0.7883 hold_slack_ns=0.000963
 
 Fast-corner hold fell from +0.0125 ns to +0.001 ns at sign-off while the flow's own figure was +0.018 ns (run 15:
 +0.045 ns in the flow, +0.0125 ns at sign-off). The partition's stages still read their extraction with the
