@@ -130,15 +130,15 @@ The same rule at the top
 Trial T1 gave the top's ``clock_double`` rule the same Metal2 and Metal3 values on a copy of run 15's clock tree
 database (port nets included) and ran the top's global route, first routing pass and rerouting stage with 6
 threads. Router violations: first session 15,123 and 3,798 (run 15: 12,546 and 2,090); rerouting session
-10,659, 2,549, 2,136, 409, 231, 71, 48, then 1 to 10 for more than 25 passes (run 15: 8,050 to 0 in five passes).
-The rerouting stage was still running when this record was written, and no later top stage ran.
+10,659, 2,549, 2,136, 409, 231, 71, 48, then 1 to 10 for about 50 passes and 95 in the last ones (run 15: 8,050 to
+0 in five passes). The rerouting stage was stopped during its 59th pass, and no later top stage ran.
 
 Where this leaves the trunks
 ----------------------------
 
 The wide rule is the first method that reduced the partition's stretches by an order of magnitude (109 to 3)
 with a clean router result, but it was not taken into the flow: on the partition it costs 12 ps of the fast
-hold margin that sign-off sees, and at the top the router did not converge within the stage's time. The next
+hold margin that sign-off sees, and at the top the router did not converge in 58 passes. The next
 steps are to read the partition's extraction as sign-off reads it (as the top does since run 13), so that its
 hold repair keeps a real margin, and to give the top's rerouting stage a bound on its passes with the wide
 rule; both levels then need a clean run.

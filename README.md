@@ -82,7 +82,7 @@ The top's setup and slew misses of run 12 were closed in run 13 (`runs/r13_top_c
 
 Open (run records 10, 15 and 16; the trunk rows are in `signoff/pending`):
 
-- The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 away from their pins. Four ways of routing the trunks were tried in run 10, and two more in run 16; the flow keeps the guide cut, which never raised a router violation. Run 15: 109 stretches on 61 of 238 partition trunks, 63 on 44 of 216 top trunks. In run 16 a trunk rule that is also wide on Metal2 and Metal3 (1.38 um width, 2.0 um spacing; the router narrows it at the pins) left 3 stretches on the partition with a clean router result through its whole flow, but its sign-off hold margin fell to +0.001 ns and at the top the router had not converged after 35 passes of the rerouting stage; it is not in the flow. Routing the straying trunks again with the router's layer range set to Metal4 and Metal5 cleared them, but the router did not reach zero violations around them.
+- The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 away from their pins. Four ways of routing the trunks were tried in run 10, and two more in run 16; the flow keeps the guide cut, which never raised a router violation. Run 15: 109 stretches on 61 of 238 partition trunks, 63 on 44 of 216 top trunks. In run 16 a trunk rule that is also wide on Metal2 and Metal3 (1.38 um width, 2.0 um spacing; the router narrows it at the pins) left 3 stretches on the partition with a clean router result through its whole flow, but its sign-off hold margin fell to +0.001 ns and at the top the rerouting stage had not converged after 58 passes; it is not in the flow. Routing the straying trunks again with the router's layer range set to Metal4 and Metal5 cleared them, but the router did not reach zero violations around them.
 - The partition's final routing stage only reported its antenna violations; since run 16 it repairs them as the top's stages do (trial P left one there). Run 15's flow has none at that point, so its result does not change; no clean run has the loop yet.
 - Run 15's top has one trunk without the double rule (`net11430`, between a buffer of the ECO stage's leaf split and a wire buffer of the finishing stage), because the rule was assigned in the clock tree stage only. After release 1.2 one procedure (`flow/salmon_top/trunk_rule.tcl`) assigns it in the clock tree stage and again in the ECO stage before it routes; the ECO stage run on a copy of run 15's `10_final` ruled the one new trunk, and the trunk report then found 216 trunks, all on the rule, with 63 stretches (trial H in `runs/r15_release_signoff.rst`). No clean run has it yet.
 
