@@ -15,8 +15,14 @@ proc join_band {} {
   }
 }
 
-# trunks on Metal4 and Metal5 at twice the minimum width and spacing
-create_ndr -name clock_trunk -width {Metal4:Metal5 0.4} -spacing {Metal4:Metal5 0.42}
+# trunks on Metal4 and Metal5 at twice the minimum width and spacing. The detailed router follows neither its
+# guides nor the clock layer range, so the rule is also wide on Metal2 and Metal3: the router narrows a rule to
+# the default width within three pitches of a pin, so pin access stays as it is, and a stretch on those layers
+# away from a pin would take many tracks. The width stays under the 1.4 um from which each via needs two cuts.
+create_ndr -name clock_trunk -width {Metal2:Metal3 1.38 Metal4:Metal5 0.4} -spacing {Metal2:Metal3 2.0 Metal4:Metal5 0.42}
+# the port's net has no pin of its own to narrow at, and its pin sits among the north edge's signal pins on
+# Metal2, so it keeps the double rule on Metal4 and Metal5 only
+create_ndr -name clock_port -width {Metal4:Metal5 0.4} -spacing {Metal4:Metal5 0.42}
 set_routing_layers -signal Metal2-$top_signal_layer -clock Metal4-$top_signal_layer
 
 # the SRAMs leave the tree builder, which would give them a macro tree of their own
@@ -132,7 +138,7 @@ foreach net [clock_nets] {
   if {$leaf} {
     incr leaves
   } else {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    assign_ndr -ndr [expr {[llength [$net getBTerms]] > 0 ? "clock_port" : "clock_trunk"}] -net [$net getName]
     incr trunks
   }
 }

@@ -2,7 +2,15 @@ source flow/salmon_part/setup.tcl
 source flow/common/repair_limits.tcl
 source flow/common/trunk_guides.tcl
 set ::clock_tree_built 1
-load_stage $build/5_3_route.odb
+# the constraints take the port budgets' reference from the clock's mean arrival when they are read, so they
+# are read on the extracted wires, as sign-off reads them
+read_libraries
+read_db $build/5_3_route.odb
+source $platform/setRC.tcl
+source flow/common/parasitics.tcl
+restore_via_resistance $platform/lef/sg13g2_tech.lef
+read_corner_spef $build/5_3_route.spef
+read_constraints
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,8 +21,6 @@ set_routing_layers -signal Metal2-$top_signal_layer -clock Metal4-$top_signal_la
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
-read_spef -corner slow $build/5_3_route.spef
-read_spef -corner fast $build/5_3_route.spef
 report_check_types -max_slew -max_capacitance -violators > $reports/5_4_eco_limits_before.txt
 
 # only new and resized cells move
@@ -99,8 +105,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef $build/5_4_eco.spef
 write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_corner_spef $spef
 foreach corner {slow fast} {
   utl::info FLW 62 [format "extracted, %s corner: setup %.3f ns, hold %.3f ns, setup tns %.3f ns" $corner \
     [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -max]]

@@ -1,6 +1,9 @@
 source flow/salmon_part/setup.tcl
 set ::clock_tree_built 1
 load_stage $build/5_2_route.odb
+# extraction with the technology LEF's via resistance, as sign-off extracts
+source flow/common/parasitics.tcl
+restore_via_resistance $platform/lef/sg13g2_tech.lef
 set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal Metal2-$top_signal_layer -clock Metal4-$top_signal_layer

@@ -1,7 +1,15 @@
 source flow/salmon_part/setup.tcl
 source flow/common/trunk_guides.tcl
 set ::clock_tree_built 1
-load_stage $build/5_4_eco.odb
+# the constraints take the port budgets' reference from the clock's mean arrival when they are read, so they
+# are read on the extracted wires, as sign-off reads them
+read_libraries
+read_db $build/5_4_eco.odb
+source $platform/setRC.tcl
+source flow/common/parasitics.tcl
+restore_via_resistance $platform/lef/sg13g2_tech.lef
+read_corner_spef $build/5_4_eco.spef
+read_constraints
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set block [ord::get_db_block]
 set group [$block findGroup delay_lines]
@@ -14,8 +22,6 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 
 # hold on extracted wires, where the clock arrives up to 0.2 ns apart from the estimate
-read_spef -corner slow $build/5_4_eco.spef
-read_spef -corner fast $build/5_4_eco.spef
 foreach corner {slow fast} {
   utl::info FLW 64 [format "routed, %s corner: setup %.3f ns, hold %.3f ns" $corner \
     [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
@@ -106,8 +112,7 @@ write_db $build/5_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_route.spef
-read_spef -corner slow $build/5_route.spef
-read_spef -corner fast $build/5_route.spef
+read_corner_spef $build/5_route.spef
 report_wire_length -summary -detailed_route
 foreach corner {slow fast} {
   utl::info FLW 62 [format "extracted, %s corner: setup %.3f ns, hold %.3f ns, setup tns %.3f ns" $corner \
