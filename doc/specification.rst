@@ -270,7 +270,7 @@ Clocks, clock gating and scan
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``salmon_clock_gate`` wrapper, with ``scan_en`` on the test enable. They gate each channel's datapath from the delay line to the queues outside windows and their 12-cycle tails and while the channel is disabled, the waveform capture register outside the capture, and the packer while it is idle. The baseline tracker is never gated.
 
-Every clock net above the leaves, and every top net to a partition's clock pin, is a trunk. A trunk is routed at twice the minimum width and spacing on Metal4 and Metal5 and should leave those layers only within 6 um of one of its pins. The global router treats the clock layer range as a preference, so a trunk's guides below Metal4 are kept only in routing cells that hold one of its pins and the rest are moved onto Metal4 and Metal5. The detailed router follows neither its guides nor the layer range, and some trunks still run on Metal2 and Metal3 near their sinks, which the trunk report shows.
+Every clock net above the leaves, and every top net to a partition's clock pin, is a trunk. A trunk is routed at twice the minimum width and spacing on Metal4 and Metal5 and should leave those layers only within 6 um of one of its pins. The global router treats the clock layer range as a preference, so a trunk's guides below Metal4 are kept only in routing cells that hold one of its pins and the rest are moved onto Metal4 and Metal5. The detailed router follows neither its guides nor the layer range. In the partition the trunk rule is therefore also wide on Metal2 and Metal3 (1.38 um width, under the 1.4 um from which a via needs two cuts, and 2.0 um spacing): the router narrows a rule to the default width next to a pin, so pin access is unchanged, while a stretch on those layers away from a pin takes many tracks. The net of the partition's ``core_clk`` port, whose pin sits among signal pins, keeps a rule on Metal4 and Metal5 only. Some trunks still run on Metal2 and Metal3 for a few micrometres, which the trunk report shows.
 
 Full scan uses muxed scan flip-flops. Chains never mix clock domains, and no chain ends on a synchronizer's first stage. Each partition has four chains. At the top, ``scan_in[k]`` for ``k`` = 0 to 3 passes through chain ``k`` of ``u_part0`` to ``u_part3`` in turn and then to ``scan_out[k]``. Chains 4 to 6 hold the top's ``core_clk`` flip-flops and chain 7 its ``reg_clk`` flip-flops.
 
