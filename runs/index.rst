@@ -183,13 +183,13 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 26,968 and 16,853
      - ``r15_release_signoff.rst``, ``r15_timing.rst``, ``r15_trunk_report.txt``
    * - 16
-     - ``salmon_part`` and ``salmon_top``, trunk routing trials: trunks routed again with the layer range, and a trunk rule wide on Metal2 and Metal3
-     - partition final database and sign-off (trial P); top rerouting stage (trial T1, unfinished)
-     - trial P +0.788 (sign-off)
+     - ``salmon_part`` and ``salmon_top``, trunk routing trials: trunks routed again with the layer range, a trunk rule wide on Metal2 and Metal3, and the partition's extraction read as sign-off reads it
+     - partition final database and sign-off (trials P, Q1, Q2); top rerouting stage (trials T1 to T3, unfinished)
+     - trial P +0.788, Q2 +0.793 (sign-off)
      - 0
-     - trial P +0.001 (sign-off)
+     - trial P +0.001, Q2 +0.085 (sign-off)
      - 0
-     - trial P: 0 router, 1 antenna; T1 not converged
+     - trial P: 0 router, 1 antenna; Q2: 0 router, 0 antenna; T1 and T2 not converged
      - trial P 398,810
      - 
      - ``r16_trunk_rules.rst``

@@ -142,3 +142,87 @@ hold margin that sign-off sees, and at the top the router did not converge in 58
 steps are to read the partition's extraction as sign-off reads it (as the top does since run 13), so that its
 hold repair keeps a real margin, and to give the top's rerouting stage a bound on its passes with the wide
 rule; both levels then need a clean run.
+
+Later trials: the partition's extraction as sign-off reads it
+-------------------------------------------------------------
+
+These trials ran after the record above, each in a copy of run 15's build with its own clone, 8 threads for
+the partition and 6 or 7 for the top. Their build folders and logs were lost when the machine was replaced
+before they were committed; the figures below were copied from the logs while the trials ran, and run 17
+repeats trial Q2's partition flow from a clean checkout.
+
+The partition's routed stages read their extraction as the top's have since run 13: the technology LEF's via
+resistance (``restore_via_resistance``) and each corner's SPEF with sign-off's capacitance unit
+(``read_corner_spef`` in ``flow/common/parasitics.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change on run 15's placement
+     - result
+   * - Q1
+     - trial P's rules (``clock_trunk`` wide on Metal2 and Metal3, ``clock_port`` for the port's net), extraction
+       as sign-off reads it; the constraints read before the extraction
+     - flow's final figures: slow setup +0.260 ns, hold +0.170 ns, fast hold +0.090 ns; sign-off: setup +0.793 ns,
+       hold **+0.0085 ns** (``wf_rd_addr[6]`` to ``u_wave_capture.addr_q[6]/D``); trunk report 10 findings on 5
+       nets
+   * - Q2
+     - Q1, with the constraints read after the extraction in the ECO and final routing stages
+     - ECO stage setup +0.540 ns; final routing stage's hold repair to +0.098 ns (margin 0.1 ns), seven antenna
+       diodes in its loop, 0 router violations; flow's final figures: slow setup +0.444 ns, hold +0.170 ns, fast
+       setup +3.116 ns, hold +0.085 ns; sign-off: every check but ``record`` passed (no ``--record``), setup
+       +0.793 ns, hold **+0.085 ns**, power 33.52 mW, wire 1,391,200 um; trunk report 238 trunks, 12 findings on 7
+       nets
+
+The hold figures of Q1 and Q2 differ only in when the constraints were read. The port budgets take their
+reference from the clock's mean arrival when the SDC is read (``at_mean_arrival``), and sign-off reads the SDC on
+extracted wires: Q1's repair took the reference from the estimated wires and sign-off from the extracted ones, so
+the repaired input paths lost 0.08 ns between the two. In Q2 the flow's hold equals sign-off's. Q2 went into the
+flow.
+
+The 12 findings of Q2 are short stretches of 6 to 15 um: Metal3 hops between a tree buffer and a sink buffer
+8 to 10 um apart (``clknet_5_11_0_u_channel0.datapath_clk``, ``clknet_5_12_0_core_clk_regs``,
+``clknet_5_14_0_core_clk_regs``, ``clknet_5_30_0_core_clk_regs``), a Metal3 jog between two Metal4 tracks and a
+15 um Metal2 piece on the clock tree's delay-buffer chain (``delaynet_10_core_clk``, ``delaynet_11_core_clk``),
+and a Metal3 piece 0.27 um beyond the 6 um reach of a clock gate's clock pin (``delaynet_6_core_clk``).
+
+Later trials: the residual trunks and the top
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - router violations by pass
+     - result
+   * - W5
+     - W4 with Metal3 spacing 3.0 um, whole partition routed
+     - 9992, 3216, 2798, 532, 208, 121, 70, 39, 27, 27, 27
+     - stopped during pass 12, not converging
+   * - lift2
+     - Q2's five straying trunks given Metal4 and Metal5 guides and the layer range, every other net's guides
+       cleared, then routed again
+     - 4017, 3936, 3946, 7896, 7894
+     - stopped: diverging
+   * - F1
+     - Q2's seven straying trunks given a rule of 2.0 um width and spacing on Metal2 and Metal3, their wires
+       removed, the whole partition routed on Q2's final routes (3 threads)
+     - 4066, then unknown
+     - ended unfinished when the machine stopped
+   * - T2
+     - the top's ``clock_double`` rule wide on Metal2 and Metal3 (1.38 um, 2.0 um) and a port-net rule as in the
+       partition, from run 15's clock tree database
+     - rerouting stage: 10571, 2506, 2099, 433, 255, 118, 96, 76, 70, 68, 56, 27, 26, 26, then 6 for eight
+       passes and 4 for four
+     - stopped after pass 26, not converging (as T1)
+   * - T3
+     - T2 with a bounded rerouting stage: 15 passes, then up to two rounds of removing the nets in violation and
+       routing them again
+     - as T2 to pass 13
+     - ended unfinished when the machine stopped
+
+At the top the wide rule did not converge in two trials of up to 58 passes (T1, T2), and neither the layer
+range (lift, lift2) nor a stricter rule on the remaining trunks (W1, W2, W5) brought the partition to a clean
+trunk report with a clean router result.
