@@ -37,11 +37,15 @@ buffer_far_sram_pins RM_IHPSG13_* input eco_sram_in 150.0 8.0
 # A leaf of the register bridge's reg_clk tree spans 1.4 mm from its buffer (clknet_4_6_0_reg_clk: one sink
 # 440 um west of it, five 690 to 960 um east), and with the routing around it in run 14 its sinks' clock slew
 # at the typical corner was 173 ps against sign-off's 150. Each leaf's sinks more than reach um from its
-# driver get a buffer of their own at their centroid.
+# driver get a buffer at their centroid, one for each group of them within reach of the group's first sink,
+# because the far sinks of one leaf can lie on both sides of it (run 17: one buffer for sinks 1.5 mm apart
+# gave 198 ps).
 proc buffer_far_clock_sinks {reach prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$reach * $dbu}]
   set count 0
+  set leaves 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net isSpecial]} {
       continue
@@ -59,27 +63,43 @@ proc buffer_far_clock_sinks {reach prefix} {
       continue
     }
     set origin [$driver getBBox]
-    set far {}
-    set sx 0.0
-    set sy 0.0
+    set groups {}
+    set far 0
     foreach sink $sinks {
       set box [$sink getBBox]
-      if {abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin]) > $reach * $dbu} {
-        lappend far [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
-        set sx [expr {$sx + [$box xMin]}]
-        set sy [expr {$sy + [$box yMin]}]
+      if {abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin]) <= $limit} {
+        continue
+      }
+      incr far
+      set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] x0 y0 pins sx sy
+        if {abs([$box xMin] - $x0) + abs([$box yMin] - $y0) <= $limit} {
+          lset groups $i [list $x0 $y0 [concat $pins [list $pin]] [expr {$sx + [$box xMin]}] [expr {$sy + [$box yMin]}]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [$box xMin] [$box yMin] [list $pin] [$box xMin] [$box yMin]]
       }
     }
-    if {[llength $far] == 0} {
+    if {$far == 0} {
       continue
     }
-    set n [llength $far]
-    utl::info FLW 87 [format "%s: %d of %d sinks beyond %.0f um" [$net getName] $n [llength $sinks] $reach]
-    insert_buffer -load_pins $far -buffer_cell sg13g2_buf_8 -buffer_name ${prefix}_$count \
-      -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]]
-    incr count
+    utl::info FLW 87 [format "%s: %d of %d sinks beyond %.0f um, in %d groups" [$net getName] $far \
+      [llength $sinks] $reach [llength $groups]]
+    foreach group $groups {
+      lassign $group x0 y0 pins sx sy
+      set n [llength $pins]
+      insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -buffer_name ${prefix}_$count \
+        -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]]
+      incr count
+    }
+    incr leaves
   }
-  utl::info FLW 88 "$count clock leaves split"
+  utl::info FLW 88 "$leaves clock leaves split, $count buffers"
 }
 buffer_far_clock_sinks 500.0 eco_clock
 
@@ -97,81 +117,121 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # guard (a trial on run 12's tree database: setup +0.014 ns before it, -0.318 ns after, as sign-off read
 # it). So each endpoint under the margin gets a delay cell at its own pin, where its setup has 0.5 ns to spare.
 # The endpoints are named first, since an inserted cell invalidates the paths found before it.
-set endpoints {}
-foreach ending [find_timing_paths -path_delay min -slack_max 0.1 -group_path_count 1000 -endpoint_path_count 1] {
-  lappend endpoints [get_full_name [[$ending path] pin]]
-}
-set delays 0
-foreach name $endpoints {
-  set pin [get_pins $name]
-  if {[get_property $pin slack_max] < 0.5} {
-    continue
+proc delay_hold_endpoints {margin prefix} {
+  set endpoints {}
+  foreach ending [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [[$ending path] pin]]
   }
-  insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name hold_delay_$delays
-  incr delays
+  set delays 0
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < 0.5} {
+      continue
+    }
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name ${prefix}_$delays
+    incr delays
+  }
+  utl::info FLW 85 "$delays delay cells at endpoints under the hold margin of $margin ns"
+  return $delays
 }
-utl::info FLW 85 "$delays delay cells at endpoints under the hold margin"
+delay_hold_endpoints 0.1 hold_delay
 
 # a split leaf's new buffer can drive only a wire buffer of the finishing stage (run 15: net11430 without
 # the rule), so the tree above the leaves is ruled again before it is routed
 lassign [assign_trunk_rule [$block findNonDefaultRule clock_double]] upper added
 utl::info FLW 89 "$upper clock nets above the leaves carry clock_double, $added of them new"
 
-# only new and resized cells move, and the nets they touch lose their wires
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        dict set nets [$iterm getNet] 1
+# only new and resized cells move, and the nets they touch lose their wires. The router writes back every
+# net it holds, and wires with the wider rule that it read rather than routed come out with opens, so the
+# clock tree above the leaves is routed again too
+proc route_changes {before drc} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          dict set nets [$iterm getNet] 1
+        }
       }
     }
   }
-}
-detailed_placement
-global_route -end_incremental
-cut_trunk_guides
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  detailed_placement
+  global_route -end_incremental
+  cut_trunk_guides
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+  }
+
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set nets $net 1
+    }
+  }
+  foreach net [dict keys $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 83 "[dict size $nets] nets routed again"
+  detailed_route -output_drc $drc -verbose 1
+  set round 0
+  while {[check_antennas] && $round < 2} {
+    repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+    detailed_route -output_drc $drc -verbose 1
+    incr round
   }
 }
 
-# the router writes back every net it holds, and wires with the wider rule that it read rather than routed
-# come out with opens, so the clock tree above the leaves is routed again too
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set nets $net 1
+proc write_final {fill_cells} {
+  global platform
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  write_db $::env(TOP_BUILD)/11_final.odb
+  write_def $::env(TOP_BUILD)/11_final.def
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(TOP_BUILD)/11_final.spef
+  read_corner_spef $::env(TOP_BUILD)/11_final.spef
+}
+
+route_changes $before $::env(TOP_BUILD)/11_route_drc.rpt
+write_final $fill_cells
+report_stage "routed eco"
+
+# The routes of the changed nets are new, so the limits and hold are read once more on their extraction. Run
+# 17's ECO left a scan net of 1.2 mm at 1.07 ns slew after a hold delay cell and a diode were added at its far
+# end, and a clock pin 13 ps under hold; what misses now is mended the same way and routed again.
+set closing 0
+while {$closing < 2} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set limits [regexp -all -line {\(VIOLATED\)} [utl::teeStringEnd]]
+  set hold [sta::worst_slack -min]
+  utl::info FLW 91 [format "closing round %d: %d pins over a limit, hold %.3f ns" $closing $limits $hold]
+  if {$limits == 0 && $hold >= 0.02} {
+    break
   }
-}
-foreach net [dict keys $nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    if {![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+    }
   }
+  global_route -start_incremental
+  buffer_near_limits eco_closing_${closing} salmon_part
+  delay_hold_endpoints 0.05 eco_hold_${closing}
+  route_changes $before $::env(TOP_BUILD)/11_route_drc.rpt
+  write_final $fill_cells
+  incr closing
 }
-utl::info FLW 83 "[dict size $nets] nets routed again"
-set route_args [list -output_drc $::env(TOP_BUILD)/11_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < 2} {
-  repair_antennas sg13g2_antennanp -iterations 1 -diode_only
-  detailed_route {*}$route_args
-  incr round
-}
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-write_db $::env(TOP_BUILD)/11_final.odb
-write_def $::env(TOP_BUILD)/11_final.def
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(TOP_BUILD)/11_final.spef
-read_corner_spef $::env(TOP_BUILD)/11_final.spef
 report_stage "final"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
