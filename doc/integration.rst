@@ -3,7 +3,7 @@ Integration notes
 
 Salmon-EDU is delivered as one hard macro, ``salmon_top``, of 5394.24 by 1253.06 um. The four ``salmon_part`` partitions stand in a row along its south edge at x = 43.68, 1377.60, 2711.52 and 4045.44 um (y = 40.32 um, all in orientation R0), and the strip along the north edge holds the top's logic, the report buffer and the offset-code table. The receiver carries two copies of the macro, each serving eight APD channels. Ports, registers and report formats are given in the interface document, and this document gives what chip integration needs beyond it.
 
-Figures name the run of the run table (``runs/index.rst``) that made them. Run 15 is the release run of release 1.2, one ``make -j 2 signoff`` from a clean checkout of ``a52def0``. Its partition is built from the same inputs as in runs 11, 12 and 14 and gives the same sign-off figures, so figures of the partition named run 11, 12 or 14 below are run 15's as well. Its top is run 14's with the ECO stage's clock-leaf split; the top's floorplan, pins, grid, placement and clock tree are built from the same inputs as in runs 11, 12 and 14.
+Figures name the run of the run table (``runs/index.rst``) that made them. Run 15 is the release run of release 1.2, one ``make -j 2 signoff`` from a clean checkout of ``a52def0``. Its partition is built from the same inputs as in runs 11, 12 and 14 and gives the same sign-off figures, so figures of the partition named run 11, 12 or 14 below are run 15's as well. Its top is run 14's with the ECO stage's clock-leaf split; the top's floorplan, pins, grid, placement and clock tree are built from the same inputs as in runs 11, 12 and 14. Run 17 rebuilt both levels from a clean checkout of ``6526f95``, with the partition's trunk rule also wide on Metal2 and Metal3. Its partition passes sign-off and its top misses three sign-off items, which a later ECO stage mends (``runs/r17_clean_signoff.rst``), so the macro's figures below remain run 15's unless a row names run 17. The partition's pins, outline and supply grid are the same in both runs.
 
 Views
 -----
@@ -193,7 +193,7 @@ Clocks
      - 20 MHz (50 ns)
      - register-port front end and scan chain 7
 
-The two clocks are asynchronous to each other, and the macro synchronizes every crossing itself. The insertion delay is the mean clock arrival at the top's registers (1,978 on ``core_clk``, 91 on ``reg_clk``) with sign-off's parasitics of the final layout (run 15). The port registers lie within 0.229 ns (``core_clk``) and 0.316 ns (``reg_clk``) of the mean at the slow corner; the ``reg_clk`` figure is a holding register on a leaf that the ECO stage split. The partitions' registers sit a further 2.05 ns (slow), 1.28 ns (typical) or 0.85 ns (fast) behind the partition's clock pin (run 12), which the partition's Liberty carries in its arcs.
+The two clocks are asynchronous to each other, and the macro synchronizes every crossing itself. The insertion delay is the mean clock arrival at the top's registers (1,978 on ``core_clk``, 91 on ``reg_clk``) with sign-off's parasitics of the final layout (run 15). The port registers lie within 0.229 ns (``core_clk``) and 0.316 ns (``reg_clk``) of the mean at the slow corner; the ``reg_clk`` figure is a holding register on a leaf that the ECO stage split. The partitions' registers sit a further 2.05 ns (slow), 1.28 ns (typical) or 0.85 ns (fast) behind the partition's clock pin (run 12; run 17 with the wide trunk rule: 2.15, 1.33 and 0.88 ns), which the partition's Liberty carries in its arcs.
 
 .. list-table::
    :header-rows: 1
@@ -228,15 +228,15 @@ Inside both levels the clock trunks (every clock net above the leaves, and every
    * - ``salmon_part``
      - 238
      - 238
-     - 109 on 61 nets (25 on Metal2, 84 on Metal3)
+     - 12 on 7 nets (1 on Metal2, 11 on Metal3)
      - fails
-     - 11
+     - 17
    * - ``salmon_top``
      - 216
-     - 215
-     - 63 on 44 nets (10 on Metal2, 53 on Metal3); ``net11430``, made by the ECO stage's leaf split, without the rule
+     - 216
+     - 61 on 38 nets (14 on Metal2, 47 on Metal3)
      - fails
-     - 15
+     - 17
 
 Port timing
 -----------
@@ -421,3 +421,4 @@ These were not run or not checked:
 - Sign-off's DRC does not check metal density.
 - The IR drop is static only, and the chip's grid is not part of it.
 - Run 15's own checks all ran: the trunk report fails as above; flat timing, scan shift, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass. Its views were built; their content was not inspected beyond the logs.
+- Run 17's own checks all ran: the trunk report fails at both levels, and flat timing fails on the top's fast hold miss (-0.013 ns); scan shift, the four-state reset check, and the keep-out and grid checks pass. Its views were built and not inspected beyond the logs.

@@ -193,3 +193,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - trial P 398,810
      - 
      - ``r16_trunk_rules.rst``
+   * - 17
+     - both levels: ``make signoff`` from a clean checkout (``6526f95``), the partition's trunk rule wide on Metal2 and Metal3; top ECO trials E1 and E2
+     - GDS, whole sign-off of both levels, own checks, views
+     - partition +0.793, top +0.101 (sign-off); E1 +0.094
+     - 0
+     - partition +0.085, top -0.013 (sign-off); E1 +0.083
+     - 0
+     - 0 router, 0 antenna, drc and lvs pass
+     - partition 399,957, top 284,473
+     - 27,060 and 16,799
+     - ``r17_clean_signoff.rst``, ``r17_timing.rst``, ``r17_trunk_report.txt``

@@ -8,6 +8,22 @@ Salmon-EDU is the multi-pulse echo detector of an automotive APD lidar receiver.
 
 Release 1.2 is the state of this repository at the commit that records run 15. Run 15 is one `make -j 2 signoff` from a clean checkout of commit `a52def0` with `build/` linked to an empty folder, from 00:22 to 02:36. Its verdicts: `salmon_part` SIGNOFF PASS (28 checks passed), `salmon_top` SIGNOFF PASS (29 checks passed). Flat timing, scan shift through every chain, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass on that build, and the views were built. **The design is not signed off:** the trunk report, an item of the requirements, fails at both levels (stretches of trunk wire on Metal2 and Metal3 away from their pins), and `make signoff` exits with an error for it. `signoff run --release` was not run, because that item is open at both levels. The commits after `a52def0` up to the release commit change only the documents and the run records. Release 1.1 (tag `v1.1`, run 14) missed the clock-pin slew at the top, and release 1.0 (tag `v1.0`, run 12) the top's setup and slew limits.
 
+## Since release 1.2
+
+Run 17 is one `make -j 2 signoff` from a clean checkout of commit `6526f95`, from 08:35 to 12:48 on 2026-12-21 (`runs/r17_clean_signoff.rst`). Its partition carries a trunk rule that is also wide on Metal2 and Metal3 and reads its extraction and constraints as sign-off does. Its verdicts:
+
+| figure | `salmon_part` | `salmon_top` |
+|---|---|---|
+| verdict | SIGNOFF PASS (28 checks passed) | SIGNOFF FAIL (26 passed; slack, clocks and electrical failed) |
+| setup, slow corner | +0.793 ns | +0.101 ns |
+| hold, fast corner | +0.085 ns | -0.013 ns (`u_reg_bridge.hold_addr_q[0]`, scan input) |
+| clock-pin slew, typical corner | | 197.8 ps (limit 150 ps), the same flip-flop |
+| slew, slow corner | | 1.074 ns (limit 1 ns), one scan net |
+| trunk report | 12 stretches on 7 of 238 trunks (run 15: 109 on 61) | 61 stretches on 38 of 216 trunks, all trunks on the rule |
+| flat timing | | slow setup +0.101 ns, hold +0.096 ns; fast setup +2.501 ns, hold -0.013 ns (the top's miss) |
+
+Scan shift through every chain, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass on that build, and the views were built. The top's three misses come from the ECO stage's clock-leaf split, which gave one buffer to far sinks on both sides of a leaf, and from a scan net that the ECO stage's own routes left over the slew limit. Commit `ae956fa` gives each group of far sinks its own buffer and ends the ECO stage with a closing round on the final extraction. On a copy of run 17's database that stage gave setup +0.094 ns and hold +0.083 ns, and slack, clocks and electrical pass at sign-off (trial E1). No clean run has the fix yet, so release 1.2 stays the current release.
+
 ## Targets and results
 
 Figures come from run 15 ([runs/index.rst](runs/index.rst)) unless the row names another run. Sign-off figures come from `signoff run` on each level's final layout with its own extraction, at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (minimum RC) for hold, with the Grade 1 derates (late cells 1.1235, early 0.95, nets 1.05 and 0.95) and 0.25 ns setup uncertainty. The partition's sign-off figures in runs 11, 12, 14 and 15 are the same; its final DEF and netlist were bit-identical in runs 11, 12 and 14.
@@ -62,7 +78,7 @@ Required tools, as installed on the project's machines: `signoff` (the project's
 | `make top-grid`, `make top-grid-test` | every supply shape and pin of the top's grid on the 5 nm manufacturing grid, and its bad case |
 | `make part-final`, `make top-gds` | one level to GDS (partition stages `-cts`, `-global-route`, `-route`, ECO and `-final`; top stages `-cts`, `-route`, `-droute`, `-reroute`, `-finish`, `-eco`, `-gds`) |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF (the top's with the keep-out cut out of its obstructions), Liberty (slow, typical, fast, derated, one session a corner), netlist, sign-off's SPEF at the slow and fast corners, SDC of each mode |
-| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, four-state and scan-shift checks with their bad cases, flat timing and the views; fails unless both levels pass and every check passes (run 14: 1 h 45 min; run 15, beside other work: 2 h 14 min) |
+| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, four-state and scan-shift checks with their bad cases, flat timing and the views; fails unless both levels pass and every check passes (run 14: 1 h 45 min; run 15, beside other work: 2 h 14 min; run 17, beside trials and CI: 4 h 13 min) |
 | `make part-trunk`, `make top-trunk`, `make part-trunk-test` | trunk report of each routed level, and its bad case |
 | `make top-keepout-final` | keep-out check of the routed top database and its GDS |
 | `make scan-shift`, `make scan-shift-test` | scan shift through every chain of netlists written from the databases named by `CHECK_PART_DB` and `CHECK_TOP_DB`, and its bad case |
@@ -78,12 +94,12 @@ The RTL is frozen at commit `6840ae9`, with one later change for a flat-timing m
 
 Closed: specification, interface and review documents; RTL of both levels; reference model and both benches (partition 10 runs, top 12); constraints by mode with the Grade 1 script; floorplan, grid, scan, clock trees, routing and GDS of both levels from one `make signoff`; the partition's whole sign-off (SIGNOFF PASS in runs 11, 12, 14 and 15); the top's whole sign-off (SIGNOFF PASS in run 15, after the ECO stage's clock-leaf split); the partition's timing models derated and timed on sign-off's extraction, so that the top's sign-off sees boundary paths; flat timing with the top's port references; the keep-out on the 5 nm grid without a snap stage; one script for the extracted-limit repairs; hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
 
-The top's setup and slew misses of run 12 were closed in run 13 (`runs/r13_top_closure.rst`): the top's global route now leaves Metal2 and Metal3 more room (adjustments 0.45 and 0.3), which ended the detours of strip nets down the channels to the die's south edge; the finishing stage takes out the resizer's single-fanout rebuffer chains; the top stages from the global route on extract with the technology LEF's via resistance and read the extraction at each corner with sign-off's capacitance unit (1.12 at slow, 0.88 at fast), so that the flow's final slack equals sign-off's; the ECO stage sizes for setup on the finished routes and repairs hold with a delay cell at each endpoint's own pin. The partition's flow still reads its extraction as before (platform via values, one unit at both corners); its sign-off passes, so it was not rebuilt for this.
+The top's setup and slew misses of run 12 were closed in run 13 (`runs/r13_top_closure.rst`): the top's global route now leaves Metal2 and Metal3 more room (adjustments 0.45 and 0.3), which ended the detours of strip nets down the channels to the die's south edge; the finishing stage takes out the resizer's single-fanout rebuffer chains; the top stages from the global route on extract with the technology LEF's via resistance and read the extraction at each corner with sign-off's capacitance unit (1.12 at slow, 0.88 at fast), so that the flow's final slack equals sign-off's; the ECO stage sizes for setup on the finished routes and repairs hold with a delay cell at each endpoint's own pin. Since run 17 the partition's routed stages read their extraction the same way, and its constraints after the extraction, because the port budgets take their reference from the clock's mean arrival when the constraints are read; the flow's final hold then equals sign-off's (+0.085 ns).
 
-Open (run records 10, 15 and 16; the trunk rows are in `signoff/pending`):
+Open (run records 10, 15, 16 and 17; the trunk rows are in `signoff/pending`):
 
-- The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 away from their pins. Four ways of routing the trunks were tried in run 10, and two more in run 16; the flow keeps the guide cut, which never raised a router violation. Run 15: 109 stretches on 61 of 238 partition trunks, 63 on 44 of 216 top trunks. In run 16 a trunk rule that is also wide on Metal2 and Metal3 (1.38 um width, 2.0 um spacing; the router narrows it at the pins) left 3 stretches on the partition with a clean router result through its whole flow, but its sign-off hold margin fell to +0.001 ns and at the top the rerouting stage had not converged after 58 passes; it is not in the flow. Routing the straying trunks again with the router's layer range set to Metal4 and Metal5 cleared them, but the router did not reach zero violations around them.
-- The partition's final routing stage only reported its antenna violations; since run 16 it repairs them as the top's stages do (trial P left one there). Run 15's flow has none at that point, so its result does not change; no clean run has the loop yet.
-- Run 15's top has one trunk without the double rule (`net11430`, between a buffer of the ECO stage's leaf split and a wire buffer of the finishing stage), because the rule was assigned in the clock tree stage only. After release 1.2 one procedure (`flow/salmon_top/trunk_rule.tcl`) assigns it in the clock tree stage and again in the ECO stage before it routes; the ECO stage run on a copy of run 15's `10_final` ruled the one new trunk, and the trunk report then found 216 trunks, all on the rule, with 63 stretches (trial H in `runs/r15_release_signoff.rst`). No clean run has it yet.
+- The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 away from their pins. Four ways of routing the trunks were tried in run 10 and several more in run 16. Since run 17 the partition's trunk rule is also wide on Metal2 and Metal3 (1.38 um width, 2.0 um spacing; the router narrows it at the pins), which left 12 stretches of 6 to 15 um on 7 of 238 trunks (run 15: 109 on 61) with a clean router result. At the top the same rule kept the rerouting stage from converging (trials T1 and T2 of run 16), so the top keeps the double rule on Metal4 and Metal5 with the guide cut: 61 stretches on 38 of 216 trunks in run 17. Routing the straying trunks again with the router's layer range set to Metal4 and Metal5, or with a stricter rule, did not reach zero router violations around them.
+- The top's hold, clock-pin slew and slew misses of run 17 are mended by the ECO stage of commit `ae956fa`, shown stage by stage on run 17's database (trial E1); no clean `make signoff` has that stage yet.
+- Run 17's partition has the final routing stage's antenna loop (one violation mended with seven diodes), and run 17's top has every trunk on the rule, which closes the two items of release 1.2 on these.
 
 Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (runs 12 and 14). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20; the draws of `--seed 1` to `3` leave three to four each, among them the new release stage stuck inactive (visible only for a reset held from power-up without a falling edge) and its `test_mode` arm (no bench sets `test_mode`). That rests on reading the RTL, not on a proof. The top run `reg_reset_slow_access` cannot provoke its case on this design, because no core access outlasts the front end's restart after a register-port reset.
