@@ -18,19 +18,25 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 report_stage "before eco"
 
+# fillers out and every cell locked, so that only new and resized cells move
+proc open_changes {} {
+  remove_fillers
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    if {![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  return $before
+}
+
 # the finishing stage's repairs add wire buffers on the resizer's estimates, and some of them drive long
 # wires into SRAM inputs (0.93 ns against 0.6 extracted); every pin within 20% of a limit on these extracted
 # wires gets a buffer beside its driver, and nothing else is repaired, so the estimates have no say
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-  if {![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-global_route -start_incremental
+set before [open_changes]
 buffer_near_limits eco_limit salmon_part
 buffer_far_sram_pins RM_IHPSG13_* input eco_sram_in 150.0 8.0
 
@@ -218,15 +224,7 @@ while {$closing < 2} {
   if {$limits == 0 && $hold >= 0.02} {
     break
   }
-  remove_fillers
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-    if {![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  global_route -start_incremental
+  set before [open_changes]
   buffer_near_limits eco_closing_${closing} salmon_part
   delay_hold_endpoints 0.05 eco_hold_${closing}
   route_changes $before $::env(TOP_BUILD)/11_route_drc.rpt
