@@ -73,7 +73,7 @@ a queue register's scan input: the ECO stage put a hold delay cell at the far en
 the rerouted net came out at 1.074 ns. The ECO stage read neither the limits nor hold again after its own
 routes.
 
-The fix (commit ``ae956fa``) groups a leaf's far sinks, each group within 500 um of its first sink, with one
+The fix (commits ``ae956fa`` and ``e362ec1``) groups a leaf's far sinks, each group within 500 um of its first sink, with one
 buffer per group, and ends the ECO stage with up to two closing rounds: on the extracted final routes, any pin
 over a slew or capacitance limit gets a buffer beside its driver and any endpoint under 0.05 ns of hold a delay
 cell, and the changed nets are routed again. Trial E1 ran the new ECO stage (8 threads) on a copy of this run's
@@ -88,9 +88,23 @@ cell, and the changed nets are routed again. Trial E1 ran the new ECO stage (8 t
    signoff run --only parasitics,slack,clocks,electrical: PASS electrical 19 of 19, PASS slack 36 of 36, PASS clocks 16 of 16
    figures: setup_slack_ns=0.093819 hold_slack_ns=0.082788
 
+The project's own checks on E1's database, run by hand with the commands of their make targets (the copied
+build's stamps predate the new stage)::
+
+   FLAT slow setup 0.094 hold 0.167, into partitions setup 1.107 hold 0.615, out of partitions setup 1.437 hold 0.356
+   FLAT fast setup 2.505 hold 0.030, into partitions setup 3.365 hold 0.230, out of partitions setup 3.590 hold 0.030
+   SCAN PASS (top chains 2804, 2804, 2804, 2792, 660, 660, 658, 91)
+   KEEPOUT PASS: build/salmon_top/11_final.odb / KEEPOUT PASS: build/salmon_top/11_final.gds / GRID PASS
+   216 trunk nets, 61 violations
+
 In E1 the closing round found nothing to mend. Trial E2 ran the same stage with the round's hold threshold
-raised from 0.02 ns to 0.1 ns, only to take the mending path once (4 threads): it buffered two drivers near
-a limit and routed 220 nets again.
+raised from 0.02 ns to 0.1 ns, only to take the mending path (4 threads). Both rounds ran: they buffered two
+drivers and then one near a limit, added no delay cell (no endpoint under 0.05 ns), routed 220 and 218 nets
+again and ended with 0 router and 0 antenna violations (flow's final figures: setup +0.094 ns, hold +0.076 ns).
+E2 ran no sign-off check. Trial E3 ran the stage once more as committed in ``e362ec1``, where one procedure opens
+the database for changes in both places, with 8 threads on a copy of this run's ``10_final``: its
+``11_final.def`` equals E1's byte for byte and its SPEF differs only in the date line, so E1's figures are those
+of the committed stage on this run's database.
 
 Own checks
 ----------

@@ -22,7 +22,7 @@ Run 17 is one `make -j 2 signoff` from a clean checkout of commit `6526f95`, fro
 | trunk report | 12 stretches on 7 of 238 trunks (run 15: 109 on 61) | 61 stretches on 38 of 216 trunks, all trunks on the rule |
 | flat timing | | slow setup +0.101 ns, hold +0.096 ns; fast setup +2.501 ns, hold -0.013 ns (the top's miss) |
 
-Scan shift through every chain, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass on that build, and the views were built. The top's three misses come from the ECO stage's clock-leaf split, which gave one buffer to far sinks on both sides of a leaf, and from a scan net that the ECO stage's own routes left over the slew limit. Commit `ae956fa` gives each group of far sinks its own buffer and ends the ECO stage with a closing round on the final extraction. On a copy of run 17's database that stage gave setup +0.094 ns and hold +0.083 ns, and slack, clocks and electrical pass at sign-off (trial E1). No clean run has the fix yet, so release 1.2 stays the current release.
+Scan shift through every chain, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass on that build, and the views were built. The top's three misses come from the ECO stage's clock-leaf split, which gave one buffer to far sinks on both sides of a leaf, and from a scan net that the ECO stage's own routes left over the slew limit. Commits `ae956fa` and `e362ec1` give each group of far sinks its own buffer and ends the ECO stage with a closing round on the final extraction. On a copy of run 17's database that stage gave setup +0.094 ns and hold +0.083 ns, and slack, clocks and electrical pass at sign-off (trial E1). No clean run has the fix yet, so release 1.2 stays the current release.
 
 ## Targets and results
 
@@ -99,7 +99,7 @@ The top's setup and slew misses of run 12 were closed in run 13 (`runs/r13_top_c
 Open (run records 10, 15, 16 and 17; the trunk rows are in `signoff/pending`):
 
 - The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 away from their pins. Four ways of routing the trunks were tried in run 10 and several more in run 16. Since run 17 the partition's trunk rule is also wide on Metal2 and Metal3 (1.38 um width, 2.0 um spacing; the router narrows it at the pins), which left 12 stretches of 6 to 15 um on 7 of 238 trunks (run 15: 109 on 61) with a clean router result. At the top the same rule kept the rerouting stage from converging (trials T1 and T2 of run 16), so the top keeps the double rule on Metal4 and Metal5 with the guide cut: 61 stretches on 38 of 216 trunks in run 17. Routing the straying trunks again with the router's layer range set to Metal4 and Metal5, or with a stricter rule, did not reach zero router violations around them.
-- The top's hold, clock-pin slew and slew misses of run 17 are mended by the ECO stage of commit `ae956fa`, shown stage by stage on run 17's database (trial E1); no clean `make signoff` has that stage yet.
+- The top's hold, clock-pin slew and slew misses of run 17 are mended by the ECO stage of commits `ae956fa` and `e362ec1`, shown stage by stage on run 17's database (trial E1); no clean `make signoff` has that stage yet.
 - Run 17's partition has the final routing stage's antenna loop (one violation mended with seven diodes), and run 17's top has every trunk on the rule, which closes the two items of release 1.2 on these.
 
 Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (runs 12 and 14). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20; the draws of `--seed 1` to `3` leave three to four each, among them the new release stage stuck inactive (visible only for a reset held from power-up without a falling edge) and its `test_mode` arm (no bench sets `test_mode`). That rests on reading the RTL, not on a proof. The top run `reg_reset_slow_access` cannot provoke its case on this design, because no core access outlasts the front end's restart after a register-port reset.
