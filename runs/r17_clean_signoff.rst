@@ -88,6 +88,10 @@ cell, and the changed nets are routed again. Trial E1 ran the new ECO stage (8 t
    signoff run --only parasitics,slack,clocks,electrical: PASS electrical 19 of 19, PASS slack 36 of 36, PASS clocks 16 of 16
    figures: setup_slack_ns=0.093819 hold_slack_ns=0.082788
 
+   signoff run signoff/salmon_top.toml -j 6 (whole sign-off, no --record), after the GDS was written by hand:
+   SIGNOFF PASS salmon_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   setup +0.0938 ns, hold +0.0828 ns, worst clock-pin slew at the typical corner 94.0 ps, IR 0.125%, 153.4 mW, DRC 0
+
 The project's own checks on E1's database, run by hand with the commands of their make targets (the copied
 build's stamps predate the new stage)::
 

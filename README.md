@@ -22,7 +22,7 @@ Run 17 is one `make -j 2 signoff` from a clean checkout of commit `6526f95`, fro
 | trunk report | 12 stretches on 7 of 238 trunks (run 15: 109 on 61) | 61 stretches on 38 of 216 trunks, all trunks on the rule |
 | flat timing | | slow setup +0.101 ns, hold +0.096 ns; fast setup +2.501 ns, hold -0.013 ns (the top's miss) |
 
-Scan shift through every chain, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass on that build, and the views were built. The top's three misses come from the ECO stage's clock-leaf split, which gave one buffer to far sinks on both sides of a leaf, and from a scan net that the ECO stage's own routes left over the slew limit. Commits `ae956fa` and `e362ec1` give each group of far sinks its own buffer and ends the ECO stage with a closing round on the final extraction. On a copy of run 17's database that stage gave setup +0.094 ns and hold +0.083 ns, and slack, clocks and electrical pass at sign-off (trial E1). No clean run has the fix yet, so release 1.2 stays the current release.
+Scan shift through every chain, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass on that build, and the views were built. The top's three misses come from the ECO stage's clock-leaf split, which gave one buffer to far sinks on both sides of a leaf, and from a scan net that the ECO stage's own routes left over the slew limit. Commits `ae956fa` and `e362ec1` give each group of far sinks its own buffer and ends the ECO stage with a closing round on the final extraction. On a copy of run 17's database that stage gave SIGNOFF PASS at the top (30 checks passed; setup +0.094 ns, hold +0.083 ns, worst clock-pin slew 94.0 ps), and flat timing (fast hold +0.030 ns), scan shift, keep-out and grid pass on it (trial E1); the layout is the one that `make` builds at the current commit, stage by stage rather than from one clean run. No clean run has the fix yet, so release 1.2 stays the current release.
 
 ## Targets and results
 
