@@ -16,8 +16,8 @@ Sign-off
    SIGNOFF PASS salmon_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    SIGNOFF FAIL salmon_top (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, faults, record
 
-The partition's figures equal trial Q2's, and its flow repeated Q2's router counts pass for pass (final routing
-stage: 1729, 608, 450, 66, 15, 15, 0, then one antenna violation, seven diodes, 42, 5, 12, 0). The top misses
+The partition's sign-off figures equal trial Q2's (its final routing stage: router violations 1729, 608, 450, 66,
+15, 15, 0, then one antenna violation, seven diodes, 42, 5, 12, 0). The top misses
 three items, all at one register-bridge leaf that the ECO stage split and at one scan net::
 
    fail hold/func/fast_1p32V_m40C: -0.01323 ns (at least 0), u_reg_bridge.hold_addr_q[2]$_DFFE_PP_/Q to u_reg_bridge.hold_addr_q[0]$_DFFE_PP_/SCD; 1 of 4643 endpoints miss
