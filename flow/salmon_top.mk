@@ -14,7 +14,7 @@ KEEPOUT_LEFS = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 .PHONY: top-synth top-abstract top-floorplan top-pdn top-scan top-place top-keepout top-keepout-test top-cts top-route \
-  top-droute top-reroute top-finish top-eco top-gds top-grid top-grid-test top-keepout-final top-trunk
+  top-droute top-reroute top-finish top-eco top-gds top-grid top-grid-test top-keepout-final top-antenna top-antenna-test top-trunk
 
 top-synth: $(TOP_BUILD)/1_synth.v
 
@@ -165,6 +165,20 @@ top-keepout-final: $(TOP_BUILD)/11_final.odb $(TOP_BUILD)/11_final.gds
 	python3 scripts/check_keepout.py $(TOP_BUILD)/11_final.odb
 	python3 scripts/check_keepout.py $(TOP_BUILD)/11_final.gds
 	python3 scripts/check_grid.py $(TOP_BUILD)/11_final.odb
+
+# the partitions' abstract carries no antenna values, so the whole GDS is read again with the strict deck
+top-antenna: $(TOP_BUILD)/11_final.gds
+	ANTENNA_THREADS=8 scripts/antenna_strict.sh $< salmon_top $(TOP_BUILD)/antenna
+
+# a Metal2 plate on an inverter's input with a diode that only Metal3 joins, which the kit's own deck passes
+top-antenna-test:
+	mkdir -p $(TOP_BUILD)/antenna_plate
+	klayout -b -r tests/cases/antenna_plate.py -rd cells=$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds \
+	  -rd out=$(TOP_BUILD)/antenna_plate/plate.gds
+	! scripts/antenna_strict.sh $(TOP_BUILD)/antenna_plate/plate.gds antenna_plate $(TOP_BUILD)/antenna_plate/run \
+	  > $(TOP_BUILD)/antenna_plate/result.txt 2>&1
+	cat $(TOP_BUILD)/antenna_plate/result.txt
+	grep -q '^Ant.b_Metal2 2$$' $(TOP_BUILD)/antenna_plate/result.txt
 
 # every clock net above the leaves, and each net to a partition's clock pin, on Metal4 and Metal5 under the double rule
 top-trunk: $(TOP_BUILD)/11_final.odb
