@@ -3,7 +3,7 @@ Integration notes
 
 Salmon-EDU is delivered as one hard macro, ``salmon_top``, of 5394.24 by 1253.06 um. The four ``salmon_part`` partitions stand in a row along its south edge at x = 43.68, 1377.60, 2711.52 and 4045.44 um (y = 40.32 um, all in orientation R0), and the strip along the north edge holds the top's logic, the report buffer and the offset-code table. The receiver carries two copies of the macro, each serving eight APD channels. Ports, registers and report formats are given in the interface document, and this document gives what chip integration needs beyond it.
 
-Figures name the run of the run table (``runs/index.rst``) that made them. Run 15 is the release run of release 1.2, one ``make -j 2 signoff`` from a clean checkout of ``a52def0``. Its partition is built from the same inputs as in runs 11, 12 and 14 and gives the same sign-off figures, so figures of the partition named run 11, 12 or 14 below are run 15's as well. Its top is run 14's with the ECO stage's clock-leaf split; the top's floorplan, pins, grid, placement and clock tree are built from the same inputs as in runs 11, 12 and 14. Run 17 rebuilt both levels from a clean checkout of ``6526f95``, with the partition's trunk rule also wide on Metal2 and Metal3. Its partition passes sign-off and its top misses three sign-off items, which a later ECO stage mends (``runs/r17_clean_signoff.rst``), so the macro's figures below remain run 15's unless a row names run 17. The partition's pins, outline and supply grid are the same in both runs.
+Figures name the run of the run table (``runs/index.rst``) that made them. Run 18 is the release run of release 1.3, one ``make -j 2 signoff`` from a clean checkout of ``0a3bc17``, and the figures below are its own unless a row names another run. Its partition equals run 17's (the final DEF is the same byte for byte), and the partition's pins, outline and supply grid are those of runs 11 to 17, so figures of the partition named run 12 are run 18's pins and outline as well. Its top is built from the same floorplan, pins, grid, placement and clock tree as runs 15 and 17, with the ECO stage that groups a split clock leaf's far sinks and ends with a closing round on the final extraction.
 
 Views
 -----
@@ -155,21 +155,21 @@ The static IR-drop limit of the block is 3%. Because the drops of the two levels
      - run
    * - ``salmon_part``
      - 1.5%
-     - 0.071% (0.85 mV)
+     - 0.070% (0.84 mV)
      - VSS
-     - 12
+     - 18
    * - ``salmon_top``
      - 1.5%
-     - 0.115% (1.38 mV)
-     - VDD
-     - 15
+     - 0.125% (1.50 mV)
+     - VSS
+     - 18
    * - sum
      - 3%
-     - 0.186%
+     - 0.195%
      -
-     - 15
+     - 18
 
-The two shares take the whole 3%, so the block's requirement leaves no allowance for a drop in the chip's grid ahead of the TopMetal2 pins. The whole block takes 153.0 mW on the workload, with each partition counted at the 33.39 mW of its own sign-off (run 15).
+The two shares take the whole 3%, so the block's requirement leaves no allowance for a drop in the chip's grid ahead of the TopMetal2 pins. The whole block takes 153.4 mW on the workload, with each partition counted at the 33.52 mW of its own sign-off (run 18).
 
 Clocks
 ------
@@ -193,7 +193,7 @@ Clocks
      - 20 MHz (50 ns)
      - register-port front end and scan chain 7
 
-The two clocks are asynchronous to each other, and the macro synchronizes every crossing itself. The insertion delay is the mean clock arrival at the top's registers (1,978 on ``core_clk``, 91 on ``reg_clk``) with sign-off's parasitics of the final layout (run 15). The port registers lie within 0.229 ns (``core_clk``) and 0.316 ns (``reg_clk``) of the mean at the slow corner; the ``reg_clk`` figure is a holding register on a leaf that the ECO stage split. The partitions' registers sit a further 2.05 ns (slow), 1.28 ns (typical) or 0.85 ns (fast) behind the partition's clock pin (run 12; run 17 with the wide trunk rule: 2.15, 1.33 and 0.88 ns), which the partition's Liberty carries in its arcs.
+The two clocks are asynchronous to each other, and the macro synchronizes every crossing itself. The insertion delay is the mean clock arrival at the top's registers (1,978 on ``core_clk``, 91 on ``reg_clk``) with sign-off's parasitics of the final layout (run 18). The port registers lie within 0.104 ns (``core_clk``) and 0.284 ns (``reg_clk``) of the mean at the slow corner; the ``reg_clk`` figure is the holding register ``u_reg_bridge.hold_we_q``, which is clocked after the mean. The partitions' registers sit a further 2.15 ns (slow), 1.33 ns (typical) or 0.88 ns (fast) behind the partition's clock pin (run 18), which the partition's Liberty carries in its arcs.
 
 .. list-table::
    :header-rows: 1
@@ -204,15 +204,15 @@ The two clocks are asynchronous to each other, and the macro synchronizes every 
      - fast (ns)
      - run
    * - ``core_clk``
-     - 3.573
-     - 2.300
-     - 1.601
-     - 15
+     - 3.667
+     - 2.356
+     - 1.640
+     - 18
    * - ``reg_clk``
-     - 1.327
-     - 0.837
+     - 1.331
+     - 0.839
      - 0.568
-     - 15
+     - 18
 
 Inside both levels the clock trunks (every clock net above the leaves, and every net to a partition's ``core_clk`` pin) carry a non-default rule (``clock_trunk`` in the partition, ``clock_double`` in the top) that doubles the minimum width and spacing on Metal4 and Metal5 (0.4 um width, 0.42 um spacing). In the partition ``clock_trunk`` is also wide on Metal2 and Metal3 (1.38 um width, 2.0 um spacing), which the router narrows to the default width at the pins, so that a stretch on those layers away from a pin costs it many tracks. The net of the partition's ``core_clk`` port, whose pin sits between signal pins on the north edge, has a rule on Metal4 and Metal5 only (``clock_port``). A trunk must run on Metal4 and Metal5 and may use Metal1 to Metal3 only within 6 um of one of its pins. ``scripts/trunk_report.tcl`` (``make part-trunk``, ``make top-trunk``) checks both rules.
 
@@ -230,18 +230,18 @@ Inside both levels the clock trunks (every clock net above the leaves, and every
      - 238
      - 12 on 7 nets (1 on Metal2, 11 on Metal3)
      - fails
-     - 17
+     - 18
    * - ``salmon_top``
      - 216
      - 216
      - 61 on 38 nets (14 on Metal2, 47 on Metal3)
      - fails
-     - 17
+     - 18
 
 Port timing
 -----------
 
-A port budget is the delay outside the macro. It is counted from the mean clock arrival at the macro's own registers (``at_mean_arrival`` in ``constraints/salmon_top.sdc``), which is the insertion delay given under Clocks. An input budget runs from the launching edge at that instant to the pin, and an output budget from the pin to the capturing edge at that instant. The chip's registers on these paths must therefore be clocked at about the macro's insertion delay, or the difference comes out of the budget. The port registers of the macro lie within 0.229 ns of the mean on ``core_clk`` and 0.316 ns on ``reg_clk`` at the slow corner (run 15). Every minimum delay is 0 ns from the same reference. Every input is driven by ``sg13g2_buf_2`` and every output carries 20 fF.
+A port budget is the delay outside the macro. It is counted from the mean clock arrival at the macro's own registers (``at_mean_arrival`` in ``constraints/salmon_top.sdc``), which is the insertion delay given under Clocks. An input budget runs from the launching edge at that instant to the pin, and an output budget from the pin to the capturing edge at that instant. The chip's registers on these paths must therefore be clocked at about the macro's insertion delay, or the difference comes out of the budget. The port registers of the macro lie within 0.104 ns of the mean on ``core_clk`` and 0.284 ns on ``reg_clk`` at the slow corner (run 18). Every minimum delay is 0 ns from the same reference. Every input is driven by ``sg13g2_buf_2`` and every output carries 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -282,17 +282,17 @@ Sign-off slack of each level in ``func`` mode:
      - hold, fast (ns)
      - run
    * - ``salmon_part``
-     - +0.966
-     - +0.125
-     - +0.050
-     - +0.0125
-     - 12
+     - +0.793
+     - +0.170
+     - +0.124
+     - +0.085
+     - 18
    * - ``salmon_top``
-     - +0.249
-     - +0.297
-     - +0.152
-     - +0.081
-     - 14
+     - +0.094
+     - +0.317
+     - +0.181
+     - +0.083
+     - 18
 
 Resets
 ------
@@ -365,7 +365,7 @@ The northeast corner of the macro is kept free for the chip's process and temper
    * - y
      - 1002.445 to 1253.060
 
-Inside the square the macro has no rows, cells, supply stripes or pins, and no shape on any layer below TopMetal1. ``scripts/check_keepout.py`` checks the routed database and the GDS for these, and also that a hard placement blockage and Metal1 to Metal5 routing blockages cover the square. The monitor may be placed there, and only TopMetal1 and TopMetal2 (with TopVia2 between them) may cross the square. Runs 11, 12, 14 and 15 are built on the rounded square, and in run 15's routed database and GDS no shape of the macro below TopMetal1 lies in the square.
+Inside the square the macro has no rows, cells, supply stripes or pins, and no shape on any layer below TopMetal1. ``scripts/check_keepout.py`` checks the routed database and the GDS for these, and also that a hard placement blockage and Metal1 to Metal5 routing blockages cover the square. The monitor may be placed there, and only TopMetal1 and TopMetal2 (with TopVia2 between them) may cross the square. Runs 11 to 18 are built on the rounded square, and in run 18's routed database and GDS no shape of the macro below TopMetal1 lies in the square.
 
 The LEF of ``make views`` obstructs every layer from Metal1 to TopMetal2 over the outline except the square. ``flow/views.tcl`` (``cut_keepout``) cuts the square out of each obstruction after the abstract is written, so the chip's placer and router see it as free.
 
@@ -380,45 +380,47 @@ Verification status
      - run
    * - ``signoff run signoff/salmon_part.toml``
      - SIGNOFF PASS, 28 passed
-     - 12, 14, 15
+     - 12, 14, 15, 17, 18
    * - ``signoff run signoff/salmon_top.toml``, with the partition's sign-off read by its ``levels`` check
      - SIGNOFF PASS, 29 passed
-     - 15
+     - 18
    * - sign-off DRC of the partition (862 KLayout rules)
      - 0 violations
-     - 12, 14, 15
-   * - sign-off LVS of the partition (67,559 instances, 27,236 nets, 261 ports)
+     - 18
+   * - sign-off LVS of the partition
      - passes
-     - 12, 14, 15
+     - 18
    * - sign-off DRC and LVS of the top
      - 0 violations; passes
-     - 15
+     - 18
+   * - strict antenna deck on the top's whole GDS, partitions included (``make top-antenna``)
+     - no marker
+     - 18, run by hand after the run
    * - keep-out and supply grid on the routed database (``scripts/check_keepout.py`` and ``scripts/check_grid.py`` as ``make top-keepout-final`` runs them)
      - passes
-     - 15
+     - 18
    * - keep-out on the GDS (``scripts/check_keepout.py``)
      - passes
-     - 15
+     - 18
    * - scan shift of every chain (``make scan-shift``)
      - passes
-     - 15
+     - 18
    * - four-state reset simulation (``make xcheck``)
      - passes
-     - 15
+     - 18
    * - trunk report (``make part-trunk``, ``make top-trunk``)
      - fails at both levels
-     - 15
+     - 18
    * - flat timing across the hierarchy (``make flat-timing``), both levels' sign-off SPEF
-     - passes: slow setup +0.157 ns, fast hold +0.020 ns; into the partitions setup +1.658 ns, hold +0.117 ns
-     - 15
+     - passes: slow setup +0.094 ns, fast hold +0.030 ns; into the partitions setup +1.107 ns, hold +0.230 ns
+     - 18
 
-The design is not signed off. In run 15 both levels pass every sign-off check (top: setup +0.157 ns, hold +0.039 ns, worst clock-pin slew 62.7 ps at the typical corner), but the trunk report fails at both levels; it is listed in ``signoff/pending``. Release 1.1 (run 14) missed the clock-pin slew at the top (173 ps against 150 ps), and release 1.0 (run 12) the top's setup (by 0.316 ns) and slew limits.
+The design is not signed off. In run 18 both levels pass every sign-off check (top: setup +0.094 ns, hold +0.083 ns, worst clock-pin slew 94.0 ps at the typical corner), and every own check passes except the trunk report, which fails at both levels and is listed in ``signoff/pending``. Release 1.2 (run 15) passed sign-off at both levels with the same open item, release 1.1 (run 14) missed the clock-pin slew at the top (173 ps against 150 ps), and release 1.0 (run 12) the top's setup (by 0.316 ns) and slew limits.
 
 These were not run or not checked:
 
 - The flow's own LVS (``make lvs`` of ORFS) does not run as installed, because the platform leaves ``KLAYOUT_LVS_FILE`` unset. It is not used, and sign-off's LVS is the check of record.
-- The top's DRC and LVS (both clean in run 15) treat the partitions and the SRAMs as black boxes. The partition is checked by its own sign-off run, and the SRAMs are the kit's layouts.
+- The top's DRC and LVS (both clean in run 18) treat the partitions and the SRAMs as black boxes. The partition is checked by its own sign-off run, and the SRAMs are the kit's layouts. The strict antenna deck reads the whole GDS, partitions included, and only for antennas.
 - Sign-off's DRC does not check metal density.
 - The IR drop is static only, and the chip's grid is not part of it.
-- Run 15's own checks all ran: the trunk report fails as above; flat timing, scan shift, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass. Its views were built; their content was not inspected beyond the logs.
-- Run 17's own checks all ran: the trunk report fails at both levels, and flat timing fails on the top's fast hold miss (-0.013 ns); scan shift, the four-state reset check, and the keep-out and grid checks pass. Its views were built and not inspected beyond the logs.
+- Run 18's own checks all ran, the strict antenna deck by hand with its make target's command after the run, since it was added after the run's checkout. The views were built; their content was not inspected beyond the logs.

@@ -204,3 +204,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - partition 399,957, top 284,473
      - 27,060 and 16,799
      - ``r17_clean_signoff.rst``, ``r17_timing.rst``, ``r17_trunk_report.txt``
+   * - 18
+     - both levels: ``make signoff`` from a clean checkout (``0a3bc17``), the top's ECO stage with grouped leaf splits and a closing round; release 1.3
+     - GDS, whole sign-off of both levels, own checks, views; strict antenna check of the top's GDS
+     - partition +0.793, top +0.094 (sign-off)
+     - 0
+     - partition +0.085, top +0.083 (sign-off)
+     - 0
+     - 0 router, 0 antenna, drc and lvs pass; strict antenna deck 0 markers
+     - partition 399,957, top 284,491
+     - 27,060 and 16,799
+     - ``r18_release_signoff.rst``, ``r18_timing.rst``, ``r18_trunk_report.txt``

@@ -14,16 +14,16 @@ salmon_part,synth_cells,20856
 salmon_part,timed_endpoints,12468
 salmon_part,wire_length_um,1.3912e+06
 salmon_top,bench_samples_per_cycle,16
-salmon_top,cell_area_um2,284473
+salmon_top,cell_area_um2,284491
 salmon_top,core_area_um2,6.6749e+06
 salmon_top,die_area_um2,6.75931e+06
 salmon_top,excepted_endpoints,336
 salmon_top,exceptions,9
-salmon_top,hold_slack_ns,-0.013233
+salmon_top,hold_slack_ns,0.082788
 salmon_top,max_delays_ns,45.422
 salmon_top,period_ns,8.474
-salmon_top,power_mw,153.432
-salmon_top,setup_slack_ns,0.101194
+salmon_top,power_mw,153.422
+salmon_top,setup_slack_ns,0.093819
 salmon_top,synth_cells,9844
 salmon_top,timed_endpoints,9788
-salmon_top,wire_length_um,2.12123e+06
+salmon_top,wire_length_um,2.12013e+06
