@@ -3,16 +3,17 @@
 # usage: scripts/antenna_strict.sh GDS TOPCELL OUT_DIR
 set -euo pipefail
 
-gds=$1
 topcell=$2
-out=$3
 decks=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 # the kit's deck takes a net as protected when any diode joins it, even one that only a higher metal reaches,
 # so the abstract's missing antenna values go unseen at a partition's edge; here a diode counts only if it
 # protects the gate's net on every layer, and the Ant.e relief for diodes is off
-rm -rf "$out"
-mkdir -p "$out"
+# klayout takes a relative report path from the input's folder, so both paths are made absolute
+gds=$(realpath -e "$1")
+rm -rf "$3"
+mkdir -p "$3"
+out=$(realpath -e "$3")
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
     -e 's/{ var =>/{ "d" => diode, var =>/' \
     -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
