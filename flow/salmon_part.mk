@@ -51,31 +51,31 @@ $(PART_BUILD)/stamps/3_place.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/plac
 $(PART_BUILD)/3_place.odb: $(PART_BUILD)/2_3_pdn.odb $(PART_BUILD)/stamps/3_place.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/3_place.log $(PART_FLOW)/place.tcl
 
-$(PART_BUILD)/stamps/4_cts.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/cts.tcl
+$(PART_BUILD)/stamps/4_cts.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/cts.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl
 $(PART_BUILD)/4_cts.odb: $(PART_BUILD)/3_place.odb $(PART_BUILD)/stamps/4_cts.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/4_cts.log $(PART_FLOW)/cts.tcl
 
 # global routing stops on overflow, ahead of the detailed router
-$(PART_BUILD)/stamps/5_1_grt.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/global_route.tcl flow/common/trunk_guides.tcl
+$(PART_BUILD)/stamps/5_1_grt.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/global_route.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl flow/common/trunk_guides.tcl
 $(PART_BUILD)/5_1_grt.odb: $(PART_BUILD)/4_cts.odb $(PART_BUILD)/stamps/5_1_grt.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/5_1_grt.log $(PART_FLOW)/global_route.tcl
 
 # the detailed router runs in two sessions, which keeps each under twenty minutes
-$(PART_BUILD)/stamps/5_2_route.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/detail_route.tcl
+$(PART_BUILD)/stamps/5_2_route.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/detail_route.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl
 $(PART_BUILD)/5_2_route.odb: $(PART_BUILD)/5_1_grt.odb $(PART_BUILD)/stamps/5_2_route.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/5_2_route.log $(PART_FLOW)/detail_route.tcl
 
-$(PART_BUILD)/stamps/5_3_route.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/route.tcl flow/common/parasitics.tcl
+$(PART_BUILD)/stamps/5_3_route.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/route.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl flow/common/parasitics.tcl
 $(PART_BUILD)/5_3_route.odb: $(PART_BUILD)/5_2_route.odb $(PART_BUILD)/stamps/5_3_route.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/5_3_route.log $(PART_FLOW)/route.tcl
 
 # slew and capacitance on the extracted wires, with the margins that sign-off's extraction needs
-$(PART_BUILD)/stamps/5_4_eco.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/eco.tcl flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
+$(PART_BUILD)/stamps/5_4_eco.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/eco.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
 $(PART_BUILD)/5_4_eco.odb: $(PART_BUILD)/5_3_route.odb $(PART_BUILD)/stamps/5_4_eco.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/5_4_eco.log $(PART_FLOW)/eco.tcl
 
 # antenna and hold repair on the extracted wires of the final clock routes, with only the touched nets routed again
-$(PART_BUILD)/stamps/5_route.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/route_repair.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
+$(PART_BUILD)/stamps/5_route.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/route_repair.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
 $(PART_BUILD)/5_route.odb: $(PART_BUILD)/5_4_eco.odb $(PART_BUILD)/stamps/5_route.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/5_route.log $(PART_FLOW)/route_repair.tcl
 

@@ -1,4 +1,5 @@
 source flow/salmon_part/setup.tcl
+source flow/common/trunk_route.tcl
 load_stage $build/3_place.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set block [ord::get_db_block]
@@ -15,13 +16,9 @@ proc join_band {} {
   }
 }
 
-# trunks on Metal4 and Metal5 at twice the minimum width and spacing. The detailed router follows neither its
-# guides nor the clock layer range, so the rule is also wide on Metal2 and Metal3: the router narrows a rule to
-# the default width within three pitches of a pin, so pin access stays as it is, and a stretch on those layers
-# away from a pin would take many tracks. The width stays under the 1.4 um from which each via needs two cuts.
-create_ndr -name clock_trunk -width {Metal2:Metal3 1.38 Metal4:Metal5 0.4} -spacing {Metal2:Metal3 2.0 Metal4:Metal5 0.42}
-# the port's net has no pin of its own to narrow at, and its pin sits among the north edge's signal pins on
-# Metal2, so it keeps the double rule on Metal4 and Metal5 only
+# trunks on Metal4 and Metal5 at twice the minimum width and spacing; the port's net has a rule of its own
+# because its pin lies among the north edge's signal pins and it is routed with them
+create_ndr -name clock_trunk -width {Metal4:Metal5 0.4} -spacing {Metal4:Metal5 0.42}
 create_ndr -name clock_port -width {Metal4:Metal5 0.4} -spacing {Metal4:Metal5 0.42}
 set_routing_layers -signal Metal2-$top_signal_layer -clock Metal4-$top_signal_layer
 
@@ -98,8 +95,12 @@ foreach inst $srams {
   utl::info FLW 51 [format "%s clocked from %s, %.1f um from its driver" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
-join_band
-detailed_placement
+# A buffer beside the port's pin drives the tree, so that the port's net stays within reach of its pins. That
+# net is routed among the signal pins, and the trunks from the buffer on are routed alone on Metal4 and Metal5.
+set port_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -net core_clk -buffer_cell sg13g2_buf_8 -buffer_name port_clock_buffer \
+  -location [list [expr {[$port_pin xMin] / double($dbu)}] [expr {[$port_pin yMin] / double($dbu) - 8.0}]]
 
 # clock nets, from the port through buffers and clock gates
 proc clock_nets {} {
@@ -143,6 +144,15 @@ foreach net [clock_nets] {
   }
 }
 utl::info FLW 52 "$trunks trunk nets on the double rule, $leaves leaf nets"
+
+pad_clock_cells $clock_padding
+join_band
+detailed_placement
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  lassign [$iterm getAvgXY] -> buffer_x buffer_y
+}
+utl::info FLW 55 [format "port buffer %.1f um from the core_clk pin" \
+  [expr {(abs($buffer_x - [$port_pin xMin]) + abs($buffer_y - [$port_pin yMin])) / double($dbu)}]]
 
 # port budgets follow the tree
 set ::clock_tree_built 1

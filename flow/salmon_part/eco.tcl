@@ -1,4 +1,5 @@
 source flow/salmon_part/setup.tcl
+source flow/common/trunk_route.tcl
 source flow/common/repair_limits.tcl
 source flow/common/trunk_guides.tcl
 set ::clock_tree_built 1
@@ -47,6 +48,7 @@ foreach inst [$block getInsts] {
     $group addInst $inst
   }
 }
+pad_clock_cells $clock_padding
 detailed_placement
 
 # nets whose pins were added or moved lose their wires and are routed again
@@ -61,13 +63,6 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
       dict set touched $net 1
     }
-  }
-}
-# every trunk is routed again, because the router drops the parts of a loaded trunk that leave its guides
-# and then stops on the broken net (DRT-0206)
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set touched $net 1
   }
 }
 foreach net [dict keys $touched] {
@@ -85,15 +80,20 @@ foreach inst [$block getInsts] {
 }
 global_connect
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1]
+route_trunks $reports/5_4_trunks_drc.rpt
 detailed_route {*}$route_args
 
 # the new nets can break the antenna rule, and each diode round routes its nets again
 set round 0
 while {[check_antennas] && $round < 2} {
+  set pins [trunk_pins]
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+  unroute_changed_trunks $pins
+  route_trunks $reports/5_4_trunks_drc.rpt
   detailed_route {*}$route_args
   incr round
 }
+release_trunks
 set markers [regexp -all -line {^violation type:} [read [set drc [open $reports/5_4_eco_drc.rpt]]]]
 close $drc
 utl::info FLW 63 "$markers router violations"

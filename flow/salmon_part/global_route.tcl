@@ -1,4 +1,5 @@
 source flow/salmon_part/setup.tcl
+source flow/common/trunk_route.tcl
 source flow/common/trunk_guides.tcl
 set ::clock_tree_built 1
 load_stage $build/4_cts.odb
@@ -39,6 +40,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 join_band
+pad_clock_cells $clock_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -1,4 +1,5 @@
 source flow/salmon_part/setup.tcl
+source flow/common/trunk_route.tcl
 set ::clock_tree_built 1
 load_stage $build/5_2_route.odb
 # extraction with the technology LEF's via resistance, as sign-off extracts
@@ -9,7 +10,9 @@ file mkdir $reports
 set_routing_layers -signal Metal2-$top_signal_layer -clock Metal4-$top_signal_layer
 
 # the router picks up the wires of its first passes and repairs until it is clean
+route_trunks $reports/5_3_trunks_drc.rpt
 detailed_route -output_drc $reports/5_3_route_drc.rpt -verbose 1
+release_trunks
 set markers [regexp -all -line {^violation type:} [read [set drc [open $reports/5_3_route_drc.rpt]]]]
 close $drc
 utl::info FLW 63 "$markers router violations"

@@ -1,4 +1,5 @@
 source flow/salmon_part/setup.tcl
+source flow/common/trunk_route.tcl
 source flow/common/trunk_guides.tcl
 set ::clock_tree_built 1
 # the constraints take the port budgets' reference from the clock's mean arrival when they are read, so they
@@ -53,6 +54,7 @@ foreach inst [$block getInsts] {
     $group addInst $inst
   }
 }
+pad_clock_cells $clock_padding
 detailed_placement
 
 # nets whose pins were added or moved lose their wires and are routed again
@@ -70,13 +72,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# every trunk is routed again, because the router drops the parts of a loaded trunk that leave its guides
-# and then stops on the broken net (DRT-0206)
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set touched $net 1
-  }
-}
 foreach net [dict keys $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -93,14 +88,19 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
+route_trunks $reports/5_route_trunks_drc.rpt
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 # the rerouted nets can break the antenna rule again; a diode at the pin and another routing pass mend them
 set round 0
 while {[check_antennas] && $round < 2} {
+  set pins [trunk_pins]
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+  unroute_changed_trunks $pins
+  route_trunks $reports/5_route_trunks_drc.rpt
   detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
   incr round
 }
+release_trunks
 set markers [regexp -all -line {^violation type:} [read [set drc [open $reports/5_route_drc.rpt]]]]
 close $drc
 utl::info FLW 63 "$markers router violations"

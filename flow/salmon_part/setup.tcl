@@ -23,6 +23,8 @@ set delay_line_density 0.5
 set synchronizer_pattern *stage1_q*
 set top_signal_layer Metal5
 set chain_count 4
+# sites of padding each side of a clock cell (specification, clock distribution)
+set clock_padding 2
 
 proc read_libraries {} {
   global platform sram sram_dir

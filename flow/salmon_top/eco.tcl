@@ -2,6 +2,7 @@ source $::env(TOP_FLOW)/stage.tcl
 source flow/common/repair_limits.tcl
 source flow/common/trunk_guides.tcl
 source $::env(TOP_FLOW)/trunk_rule.tcl
+source flow/common/trunk_route.tcl
 read_corners
 read_db $::env(TOP_BUILD)/10_final.odb
 source $platform/setRC.tcl
@@ -149,7 +150,7 @@ utl::info FLW 89 "$upper clock nets above the leaves carry clock_double, $added 
 
 # only new and resized cells move, and the nets they touch lose their wires. The router writes back every
 # net it holds, and wires with the wider rule that it read rather than routed come out with opens, so the
-# clock tree above the leaves is routed again too
+# other nets on the clock rule are routed again too; the trunks are held, and routed alone where they changed
 proc route_changes {before drc} {
   set block [ord::get_db_block]
   set nets {}
@@ -164,6 +165,7 @@ proc route_changes {before drc} {
       }
     }
   }
+  pad_clock_cells $::clock_padding
   detailed_placement
   global_route -end_incremental
   cut_trunk_guides
@@ -174,8 +176,12 @@ proc route_changes {before drc} {
     }
   }
 
+  set held {}
+  foreach net [trunk_nets] {
+    dict set held $net 1
+  }
   foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $held $net]} {
       dict set nets $net 1
     }
   }
@@ -185,13 +191,18 @@ proc route_changes {before drc} {
     }
   }
   utl::info FLW 83 "[dict size $nets] nets routed again"
+  route_trunks [file rootname $drc]_trunks.rpt
   detailed_route -output_drc $drc -verbose 1
   set round 0
   while {[check_antennas] && $round < 2} {
+    set pins [trunk_pins]
     repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+    unroute_changed_trunks $pins
+    route_trunks [file rootname $drc]_trunks.rpt
     detailed_route -output_drc $drc -verbose 1
     incr round
   }
+  release_trunks
 }
 
 proc write_final {fill_cells} {

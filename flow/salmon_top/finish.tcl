@@ -2,6 +2,7 @@ source $::env(TOP_FLOW)/stage.tcl
 source flow/common/repair_limits.tcl
 source flow/common/trunk_guides.tcl
 source flow/common/rebuffer_chains.tcl
+source flow/common/trunk_route.tcl
 read_corners
 read_db $::env(TOP_BUILD)/9_route.odb
 source $platform/setRC.tcl
@@ -65,6 +66,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+pad_clock_cells $clock_padding
 detailed_placement
 global_route -end_incremental
 cut_trunk_guides
@@ -104,9 +106,13 @@ foreach net [$block getNets] {
 }
 
 # the router writes back every net it holds, and wires with the wider rule that it read rather than routed
-# come out with opens, so the clock tree above the leaves is routed again too
+# come out with opens, so the other nets on the clock rule are routed again too; the trunks are held
+set held {}
+foreach net [trunk_nets] {
+  dict set held $net 1
+}
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $held $net]} {
     dict set nets $net 1
   }
 }
@@ -117,13 +123,18 @@ foreach net [dict keys $nets] {
 }
 utl::info FLW 52 "$changed cells added or resized, [dict size $nets] nets routed again"
 set route_args [list -output_drc $::env(TOP_BUILD)/10_route_drc.rpt -verbose 1]
+route_trunks $::env(TOP_BUILD)/10_trunks_drc.rpt
 detailed_route {*}$route_args
 set round 0
 while {[check_antennas] && $round < 2} {
+  set pins [trunk_pins]
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+  unroute_changed_trunks $pins
+  route_trunks $::env(TOP_BUILD)/10_trunks_drc.rpt
   detailed_route {*}$route_args
   incr round
 }
+release_trunks
 
 # fill without decap cells, whose Metal1 breaks M1.b next to routing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
