@@ -1,6 +1,7 @@
 source flow/common/trunk_route.tcl
 read_db $::env(TRUNK_IN)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
 set nets [open $::env(TRUNK_NETS)]
 set routed {}
@@ -18,8 +19,60 @@ foreach net [$block getNets] {
   $net clearGuides
 }
 
-set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
-detailed_route -via_access_layer Metal3 -output_drc $::env(TRUNK_DRC) -verbose 1
+if {$::env(TRUNK_MODE) eq "trunks"} {
+  set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
+  detailed_route -via_access_layer Metal3 -output_drc $::env(TRUNK_DRC) -verbose 1
+} else {
+  # Metal2 and Metal3 are blocked outside a window around each pin, which stays inside the trunk report's reach
+  set dbu [$block getDbUnitsPerMicron]
+  set grow [expr {round(3.0 * $dbu)}]
+  set windows {}
+  foreach net [dict keys $routed] {
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend windows [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] \
+        [expr {[$box yMax] + $grow}]]
+    }
+  }
+  set die [$block getDieArea]
+  set xs [list [$die xMin] [$die xMax]]
+  foreach window $windows {
+    lappend xs [lindex $window 0] [lindex $window 2]
+  }
+  set xs [lsort -integer -unique $xs]
+  set blocks 0
+  for {set i 0} {$i + 1 < [llength $xs]} {incr i} {
+    set x0 [lindex $xs $i]
+    set x1 [lindex $xs [expr {$i + 1}]]
+    set open {}
+    foreach window $windows {
+      lassign $window wx0 wy0 wx1 wy1
+      if {$wx0 <= $x0 && $wx1 >= $x1} {
+        lappend open [list $wy0 $wy1]
+      }
+    }
+    set y [$die yMin]
+    foreach span [lsort -integer -index 0 $open] {
+      lassign $span wy0 wy1
+      if {$wy0 > $y} {
+        foreach layer {Metal2 Metal3} {
+          odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y $x1 $wy0
+        }
+        incr blocks
+      }
+      set y [expr {max($y, $wy1)}]
+    }
+    if {$y < [$die yMax]} {
+      foreach layer {Metal2 Metal3} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y $x1 [$die yMax]
+      }
+      incr blocks
+    }
+  }
+  utl::info FLW 106 "[llength $windows] pin windows, Metal2 and Metal3 blocked in $blocks pieces"
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  detailed_route -output_drc $::env(TRUNK_DRC) -verbose 1
+}
 
 # the routed trunks' wires as text, which the stage that called this reads back
 set out [open $::env(TRUNK_WIRES) w]
@@ -57,6 +110,8 @@ foreach net [dict keys $routed] {
     } elseif {$op == $odb::dbWireDecoder_ITERM} {
       set iterm [$decoder getITerm]
       lappend pending [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    } elseif {$op == $odb::dbWireDecoder_BTERM} {
+      lappend pending [list bterm [[$decoder getBTerm] getName]]
     } else {
       utl::error FLW 105 "trunk [$net getName]: wire code $op can't be written out"
     }

@@ -3,26 +3,33 @@
 # router among the other nets, a trunk takes Metal2 and Metal3 wherever that is shorter than two via stacks,
 # because the router follows neither its guides nor the clock layer range.
 
-# Trunks routed first are the nets on a clock rule that reach no port and no macro pin. The clock pins of the
-# partition and its port lie on Metal2 among signal pins with Metal4 pins stacked above them, so a via stack
-# there would short, and those nets are routed with the rest.
-proc trunk_nets {} {
-  set trunks {}
+# The nets on a clock rule that reach a port or a macro pin are edge nets. Those pins lie on Metal2 among
+# signal pins, the partition's clock pins with Metal4 pins stacked above them, so a via stack can't start there.
+proc clock_rule_nets {edge} {
+  set found {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [llength [$net getBTerms]] > 0} {
+    if {[$net getNonDefaultRule] eq "NULL"} {
       continue
     }
-    set edge 0
+    set at_edge [expr {[llength [$net getBTerms]] > 0}]
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
-        set edge 1
+        set at_edge 1
       }
     }
-    if {!$edge} {
-      lappend trunks $net
+    if {$at_edge == $edge} {
+      lappend found $net
     }
   }
-  return $trunks
+  return $found
+}
+
+proc trunk_nets {} {
+  return [clock_rule_nets 0]
+}
+
+proc edge_nets {} {
+  return [clock_rule_nets 1]
 }
 
 # every cell on a clock rule net is padded, so that the via stack from each of its clock pins to Metal4
@@ -44,7 +51,7 @@ proc pad_clock_cells {sites} {
 # number of pins on each trunk, to find the trunks that a repair has added a pin to
 proc trunk_pins {} {
   set pins {}
-  foreach net [trunk_nets] {
+  foreach net [concat [trunk_nets] [edge_nets]] {
     dict set pins [$net getName] [llength [$net getITerms]]
   }
   return $pins
@@ -53,7 +60,7 @@ proc trunk_pins {} {
 proc unroute_changed_trunks {before} {
   set block [ord::get_db_block]
   set changed 0
-  foreach net [trunk_nets] {
+  foreach net [concat [trunk_nets] [edge_nets]] {
     set name [$net getName]
     if {(![dict exists $before $name] || [dict get $before $name] != [llength [$net getITerms]]) && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -134,80 +141,87 @@ proc set_wire_type {net type} {
 # Trunks without wires are routed alone in a session of their own, with every other wire held, every other
 # guide set aside and Metal4 and Metal5 as the routing layers, and their wires are read back here. The router
 # keeps its layer range for the rest of a session, so the other nets can't be routed after it in the same one.
-# Trunks that the session leaves in a violation stay free for the next routing pass; all others are held.
+# Edge nets without wires follow in another session, on Metal2 to Metal5 with Metal2 and Metal3 blocked
+# outside a window around each pin. Nets that a session leaves in a violation stay free for the next routing
+# pass; every other trunk and edge net is held.
 proc route_trunks {report} {
+  set free {}
+  set base [file rootname $report]
+  foreach mode {trunks edges} nets [list [trunk_nets] [edge_nets]] {
+    set names {}
+    foreach net $nets {
+      if {[$net getWire] eq "NULL"} {
+        lappend names [$net getName]
+      }
+    }
+    if {[llength $names] > 0} {
+      set free [dict merge $free [route_alone $mode $names ${base}_$mode]]
+    }
+    foreach net $nets {
+      if {![dict exists $free [$net getName]]} {
+        set_wire_type $net FIXED
+      }
+    }
+  }
+}
+
+proc route_alone {mode names base} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set trunks [trunk_nets]
-  set names {}
-  foreach net $trunks {
-    if {[$net getWire] eq "NULL"} {
-      lappend names [$net getName]
-    }
-  }
-  set free {}
-  if {[llength $names] > 0} {
-    set base [file rootname $report]
-    set list [open $base.nets w]
-    puts $list [join $names \n]
-    close $list
-    write_db $base.odb
-    set ::env(TRUNK_IN) $base.odb
-    set ::env(TRUNK_NETS) $base.nets
-    set ::env(TRUNK_WIRES) $base.wires
-    set ::env(TRUNK_DRC) $report
-    exec openroad -threads [ord::thread_count] -exit -no_init -log $base.log flow/common/trunk_alone.tcl > $base.out 2>@1
-    file delete $base.odb
+  set list [open $base.nets w]
+  puts $list [join $names \n]
+  close $list
+  write_db $base.odb
+  set ::env(TRUNK_MODE) $mode
+  set ::env(TRUNK_IN) $base.odb
+  set ::env(TRUNK_NETS) $base.nets
+  set ::env(TRUNK_WIRES) $base.wires
+  set ::env(TRUNK_DRC) $base.rpt
+  exec openroad -threads [ord::thread_count] -exit -no_init -log $base.log flow/common/trunk_alone.tcl > $base.out 2>@1
+  file delete $base.odb
 
-    set wires [open $base.wires]
-    while {[gets $wires line] >= 0} {
-      set values [lassign $line kind]
-      if {$kind eq "net"} {
-        set net [$block findNet [lindex $values 0]]
+  set wires [open $base.wires]
+  while {[gets $wires line] >= 0} {
+    set values [lassign $line kind]
+    switch $kind {
+      net {
         set encoder [odb::dbWireEncoder]
-        $encoder begin [odb::dbWire_create $net]
-        continue
+        $encoder begin [odb::dbWire_create [$block findNet [lindex $values 0]]]
       }
-      if {$kind eq "end"} {
-        $encoder end
-        continue
+      end { $encoder end }
+      path {
+        $encoder newPath [$tech findLayer [lindex $values 0]] ROUTED {*}[layer_rule [lrange $values 1 end]]
       }
-      switch $kind {
-        path {
-          $encoder newPath [$tech findLayer [lindex $values 0]] ROUTED {*}[layer_rule [lrange $values 1 end]]
-        }
-        junction {
-          $encoder newPath [lindex $values 0] ROUTED {*}[layer_rule [lrange $values 1 end]]
-        }
-        short {
-          $encoder newPathShort [lindex $values 0] [$tech findLayer [lindex $values 1]] ROUTED \
-            {*}[layer_rule [lrange $values 2 end]]
-        }
-        point { $encoder addPoint {*}$values }
-        tech_via { $encoder addTechVia [$tech findVia [lindex $values 0]] }
-        rect { $encoder addRect {*}$values }
-        iterm { $encoder addITerm [[$block findInst [lindex $values 0]] findITerm [lindex $values 1]] }
+      junction {
+        $encoder newPath [lindex $values 0] ROUTED {*}[layer_rule [lrange $values 1 end]]
       }
-    }
-    close $wires
-    set drc [open $report]
-    foreach line [split [read $drc] \n] {
-      if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-        foreach source $sources {
-          if {[regexp {^net:(.*)$} $source -> name]} {
-            dict set free $name 1
-          }
-        }
+      short {
+        $encoder newPathShort [lindex $values 0] [$tech findLayer [lindex $values 1]] ROUTED \
+          {*}[layer_rule [lrange $values 2 end]]
       }
-    }
-    close $drc
-    utl::info FLW 103 "[llength $names] of [llength $trunks] trunks routed alone, [dict size $free] of them left free"
-  }
-  foreach net $trunks {
-    if {![dict exists $free [$net getName]]} {
-      set_wire_type $net FIXED
+      point { $encoder addPoint {*}$values }
+      tech_via { $encoder addTechVia [$tech findVia [lindex $values 0]] }
+      rect { $encoder addRect {*}$values }
+      iterm { $encoder addITerm [[$block findInst [lindex $values 0]] findITerm [lindex $values 1]] }
+      bterm { $encoder addBTerm [$block findBTerm [lindex $values 0]] }
     }
   }
+  close $wires
+
+  set free {}
+  set drc [open $base.rpt]
+  foreach line [split [read $drc] \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name] && $name in $names} {
+          dict set free $name 1
+        }
+      }
+    }
+  }
+  close $drc
+  utl::info FLW 103 "[llength $names] $mode routed alone, [dict size $free] of them left free"
+  return $free
 }
 
 proc layer_rule {names} {
@@ -219,7 +233,7 @@ proc layer_rule {names} {
 }
 
 proc release_trunks {} {
-  foreach net [trunk_nets] {
+  foreach net [concat [trunk_nets] [edge_nets]] {
     set_wire_type $net ROUTED
   }
 }

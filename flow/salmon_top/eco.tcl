@@ -148,9 +148,8 @@ delay_hold_endpoints 0.1 hold_delay
 lassign [assign_trunk_rule [$block findNonDefaultRule clock_double]] upper added
 utl::info FLW 89 "$upper clock nets above the leaves carry clock_double, $added of them new"
 
-# only new and resized cells move, and the nets they touch lose their wires. The router writes back every
-# net it holds, and wires with the wider rule that it read rather than routed come out with opens, so the
-# other nets on the clock rule are routed again too; the trunks are held, and routed alone where they changed
+# only new and resized cells move, and the nets they touch lose their wires; a net on the clock rule among
+# them is routed alone again before the rest
 proc route_changes {before drc} {
   set block [ord::get_db_block]
   set nets {}
@@ -176,15 +175,6 @@ proc route_changes {before drc} {
     }
   }
 
-  set held {}
-  foreach net [trunk_nets] {
-    dict set held $net 1
-  }
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $held $net]} {
-      dict set nets $net 1
-    }
-  }
   foreach net [dict keys $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -105,17 +105,6 @@ foreach net [$block getNets] {
   }
 }
 
-# the router writes back every net it holds, and wires with the wider rule that it read rather than routed
-# come out with opens, so the other nets on the clock rule are routed again too; the trunks are held
-set held {}
-foreach net [trunk_nets] {
-  dict set held $net 1
-}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $held $net]} {
-    dict set nets $net 1
-  }
-}
 foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -8,8 +8,8 @@ restore_via_resistance $platform/lef/sg13g2_tech.lef
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 
 # the router keeps the wires that it finds and routes only nets without them, so every net in a conflict
-# that the first passes left goes back to its guides, the trunks aside, which stay as routed and held; so do
-# the other nets on the clock rule, whose wires with the wider rule come back from the first session with opens
+# that the first passes left goes back to its guides, the nets on the clock rule aside, which stay as routed
+# and are held
 set block [ord::get_db_block]
 set report [open $::env(TOP_BUILD)/8_droute_drc.rpt]
 set conflicts {}
@@ -23,13 +23,8 @@ foreach line [split [read $report] \n] {
   }
 }
 close $report
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set conflicts [$net getName] 1
-  }
-}
 set held {}
-foreach net [trunk_nets] {
+foreach net [concat [trunk_nets] [edge_nets]] {
   dict set held [$net getName] 1
 }
 set cleared 0
@@ -40,7 +35,7 @@ foreach name [dict keys $conflicts] {
     incr cleared
   }
 }
-utl::info FLW 51 "$cleared nets in conflict or in the clock tree routed again"
+utl::info FLW 51 "$cleared nets in conflict routed again"
 
 set route_args [list -output_drc $::env(TOP_BUILD)/9_route_drc.rpt -verbose 1]
 route_trunks $::env(TOP_BUILD)/9_trunks_drc.rpt
