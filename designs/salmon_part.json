@@ -46,7 +46,8 @@
       "+test=reset",
       "+test=config",
       "+test=baseline",
-      "+test=baseline_hold"
+      "+test=baseline_hold",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,7 +35,7 @@ module salmon_part_tb;
   } window_t;
 
   logic        core_clk;
-  logic        core_rst_n;
+  logic        core_rst_n = 1'b0;
   logic [31:0] adc_data;
   logic        adc_valid;
   logic        shot_open;
@@ -1052,10 +1052,35 @@ module salmon_part_tb;
     finish_drain();
   endtask
 
+  // test_mode high from time zero, through a reset in mid-window and its release
+  task automatic run_test_mode();
+    ready_mode = 1;
+    for (int n = 0; n < 5; n++) begin
+      logic [31:0] code;
+      window_t w;
+      code = random_code(3 + random_below(DL_DEPTH - 4));
+      w = default_window(code);
+      scene_start(25, 8);
+      add_random_echoes(0, 12, code);
+      add_random_echoes(1, 12, code);
+      queue_reads(10);
+      if (n == 2) begin
+        w.reset_pair = 250;
+        w.reset_cycles = 4;
+      end
+      shot(w);
+      if (n == 2) begin
+        idle(3);
+      end else begin
+        require(model.count[0] > 0 && model.count[1] > 0, "candidates in test_mode");
+      end
+    end
+    finish_drain();
+  endtask
+
   initial begin
     period_ns = 8.474;
     void'($value$plusargs("period_ns=%f", period_ns));
-    core_rst_n = 1;
     adc_data = '0;
     adc_valid = 0;
     shot_open = 0;
@@ -1100,7 +1125,10 @@ module salmon_part_tb;
     if (random_state == 0) random_state = 1;
     scene_start(20, 8);
 
-    // a falling edge asserts the reset, as a power-on reset does
+    // a falling edge asserts the reset, as a power-on reset does. the reset and test_mode runs hold it low from
+    // time zero instead, because only then must the datapath clock gate clear the registers behind it
+    if (test_name != "reset" && test_name != "test_mode") core_rst_n = 1;
+    test_mode = test_name == "test_mode";
     #(period_ns / 8.0);
     core_rst_n = 0;
     fork
@@ -1123,6 +1151,7 @@ module salmon_part_tb;
       "config": run_config();
       "baseline": run_baseline();
       "baseline_hold": run_baseline_hold();
+      "test_mode": run_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
 

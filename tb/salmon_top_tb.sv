@@ -13,6 +13,8 @@ module salmon_top_tb;
   localparam real ACK_SETTLE_NS = 1.0;
   // a write of CTRL.run already requested when the core reset ends raises fire_shot_start at the eleventh core_clk edge
   localparam int RELEASE_TO_SHOT = 11;
+  localparam real REG_PERIOD_NS = 20.0;
+  localparam real HELD_RESET_NS = 400.0;
 
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CTRL = 16'h0001;
@@ -101,7 +103,7 @@ module salmon_top_tb;
   initial begin
     reg_clk = 1'b0;
     #3.217;
-    forever #10.0 reg_clk = ~reg_clk;
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
   // errors
@@ -1446,6 +1448,53 @@ module salmon_top_tb;
     check_registers(1'b0);
   endtask
 
+  // a WAVE read cut by a register-port reset that ends before the next reg_clk edge, then held in the core by a core
+  // reset that starts once the front end is out of its reset. the write that follows must wait for the read's
+  // handshake, which the core finishes only after its reset
+  task automatic cut_read_held_in_core(input logic [15:0] read_addr, input real read_latency,
+                                       input logic [15:0] write_addr, input logic [31:0] value);
+    realtime requested;
+    realtime held;
+    while (reg_busy) @(negedge reg_clk);
+    reg_busy = 1;
+    @(negedge reg_clk);
+    reg_we = 1'b0;
+    reg_addr = read_addr;
+    reg_wdata = random_word();
+    reg_req = 1'b1;
+    requested = $realtime;
+    note_request(1'b0, read_addr, 32'h0);
+    @(posedge reg_clk);
+    #2.0;
+    reg_rst_n = 1'b0;
+    #10.0;
+    reg_rst_n = 1'b1;
+    rdata_last = 32'h0;
+    rdata_known = 1;
+    reg_busy = 0;
+
+    repeat (2) @(posedge reg_clk);
+    #5.0;
+    held = $realtime;
+    fork
+      begin
+        core_rst_n = 1'b0;
+        #(HELD_RESET_NS);
+        core_rst_n = 1'b1;
+      end
+      reg_write(write_addr, value);
+    join
+
+    // the read's done needs two synchronizer stages and the acknowledge edge to show, so it cannot have been
+    // raised in the core earlier than three reg_clk periods before the acknowledge of an uncut read
+    if (held - requested >= read_latency - 3.0 * REG_PERIOD_NS) begin
+      fail($sformatf("bench: the core reset came %0.1f ns after the cut read, which may have finished", held - requested));
+    end
+    $display("reg_reset_slow_access: a cut read held in the core from %0.1f ns after its request, then a write acknowledged %0.1f ns after its own",
+             held - requested, ack_latency);
+    reg_expect(write_addr, value, "CODE written while a cut read was held in the core");
+  endtask
+
   // a register-port reset while a WAVE read waits behind the window's capture writes, then a new access at once
   task automatic test_reg_reset_slow_access();
     logic [31:0] codes[$];
@@ -1489,6 +1538,7 @@ module salmon_top_tb;
       cut++;
     end
     if (cut < 8) fail($sformatf("bench: only %0d WAVE reads were cut, latency %0.1f ns", cut, latency));
+    cut_read_held_in_core(wave_addr, latency, REG_CODE + 16'd60, 32'h6B5A_0F3C);
     stop_run();
     check_registers(1'b0);
     $display("reg_reset_slow_access: %0d WAVE reads cut, read latency %0.1f ns", cut, latency);
