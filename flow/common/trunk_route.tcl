@@ -32,8 +32,9 @@ proc edge_nets {} {
   return [clock_rule_nets 1]
 }
 
-# every cell on a clock rule net is padded, so that the via stack from each of its clock pins to Metal4
-# lands clear of its neighbours' pins (specification, clock distribution)
+# every cell on a clock rule net is padded while it is legalized, so that the via stack from each of its
+# clock pins to Metal4 lands clear of its neighbours' pins (specification, clock distribution); the padding is
+# set back to 0 after each legalization, because the placement check would read it as a rule
 proc pad_clock_cells {sites} {
   set cells {}
   foreach net [[ord::get_db_block] getNets] {
@@ -45,7 +46,9 @@ proc pad_clock_cells {sites} {
     }
   }
   set_placement_padding -instances [get_cells [dict keys $cells]] -left $sites -right $sites
-  utl::info FLW 100 "[dict size $cells] clock cells padded by $sites sites each side"
+  if {$sites > 0} {
+    utl::info FLW 100 "[dict size $cells] clock cells padded by $sites sites each side"
+  }
 }
 
 # number of pins on each trunk, to find the trunks that a repair has added a pin to

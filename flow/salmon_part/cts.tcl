@@ -148,6 +148,7 @@ utl::info FLW 52 "$trunks trunk nets on the double rule, $leaves leaf nets"
 pad_clock_cells $clock_padding
 join_band
 detailed_placement
+pad_clock_cells 0
 foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
   lassign [$iterm getAvgXY] -> buffer_x buffer_y
 }

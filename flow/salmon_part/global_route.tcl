@@ -42,6 +42,7 @@ repair_timing -hold -hold_margin 0.05 -verbose
 join_band
 pad_clock_cells $clock_padding
 detailed_placement
+pad_clock_cells 0
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 foreach corner {slow fast} {

@@ -56,6 +56,7 @@ foreach inst [$block getInsts] {
 }
 pad_clock_cells $clock_padding
 detailed_placement
+pad_clock_cells 0
 
 # nets whose pins were added or moved lose their wires and are routed again
 set touched {}

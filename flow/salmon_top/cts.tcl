@@ -180,8 +180,8 @@ set rule [$block findNonDefaultRule clock_double]
 set upper [lindex [assign_trunk_rule $rule] 0]
 utl::info FLW 47 "$upper clock nets above the leaves carry clock_double"
 pad_clock_cells $clock_padding
-
 detailed_placement
+pad_clock_cells 0
 check_placement -verbose
 global_connect
 

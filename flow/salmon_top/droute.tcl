@@ -25,6 +25,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.1
 pad_clock_cells $clock_padding
 detailed_placement
+pad_clock_cells 0
 global_route -end_incremental
 cut_trunk_guides
 check_antennas

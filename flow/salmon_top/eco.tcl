@@ -166,6 +166,7 @@ proc route_changes {before drc} {
   }
   pad_clock_cells $::clock_padding
   detailed_placement
+  pad_clock_cells 0
   global_route -end_incremental
   cut_trunk_guides
   foreach inst [$block getInsts] {

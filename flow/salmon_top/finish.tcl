@@ -68,6 +68,7 @@ foreach inst [$block getInsts] {
 }
 pad_clock_cells $clock_padding
 detailed_placement
+pad_clock_cells 0
 global_route -end_incremental
 cut_trunk_guides
 foreach inst [$block getInsts] {

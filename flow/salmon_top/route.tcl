@@ -56,6 +56,7 @@ for {set p 0} {$p < 4} {incr p} {
 utl::info FLW 50 "$diodes diodes at the partition edges"
 pad_clock_cells $clock_padding
 detailed_placement
+pad_clock_cells 0
 check_placement -verbose
 global_connect
 
@@ -94,6 +95,7 @@ repair_design
 global_route -start_incremental
 pad_clock_cells $clock_padding
 detailed_placement
+pad_clock_cells 0
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/7_congestion_design.rpt
 
 # extraction after detailed routing has read up to 0.3 ns worse than these estimates, so setup keeps that margin
@@ -105,6 +107,7 @@ repair_timing -hold -hold_margin 0.04
 global_route -start_incremental
 pad_clock_cells $clock_padding
 detailed_placement
+pad_clock_cells 0
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/7_congestion_timing.rpt
 
 # diodes alone, since jumpers would move clock nets off Metal4 and Metal5
