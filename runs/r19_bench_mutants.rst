@@ -180,3 +180,10 @@ Not run
 Gate-level simulation was not run, because ``build/`` held no partition netlist at the time. The top's mutant
 draws with ``--seed`` were not run. The mutant copies of the RTL named above were built outside the checkout and
 are not part of the repository.
+
+Gate-level simulation
+---------------------
+
+``signoff run ... --only gatesim`` on run 18's netlists (the RTL is unchanged since) with the new benches passes at
+both levels: 22 of 22 items at the partition (11 runs on the synthesized and the final netlist) and 24 of 24 at
+the top.

@@ -43,7 +43,7 @@ repair_antennas sg13g2_antennanp -iterations 3
 repair_design -slew_margin 10 -cap_margin 10
 
 # this is the last stage that routes, so hold is repaired on the final clock routes; the margin covers
-# the trunks, which are routed again below and moved the clock by up to 0.06 ns
+# the nets routed again below
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -verbose
 foreach inst [$block getInsts] {
   set name [$inst getName]

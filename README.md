@@ -79,7 +79,7 @@ The test command is `.ci/run`. It ends with a line `N passed, M failed`.
 
 The RTL is frozen at commit `6840ae9`, with one later change for a flat-timing miss: the channel's clock gate takes the reset release from a stage beside it (commit `ced5269`, specification section RTL freeze). A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: specification, interface and review documents; RTL of both levels; reference model and both benches (partition 10 runs, top 12); constraints by mode with the Grade 1 script; floorplan, grid, scan, clock trees, routing and GDS of both levels from one `make signoff`; the partition's whole sign-off (SIGNOFF PASS in runs 11, 12, 14, 15, 17 and 18); the top's whole sign-off (SIGNOFF PASS in runs 15 and 18); the partition's timing models derated and timed on sign-off's extraction, one corner a session, so that the top's sign-off sees boundary paths; flat timing with the top's port references; the keep-out on the 5 nm grid without a snap stage; one script for the extracted-limit repairs; the strict antenna check of the top's whole GDS; hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
+Closed: specification, interface and review documents; RTL of both levels; reference model and both benches (partition 11 runs, top 12); constraints by mode with the Grade 1 script; floorplan, grid, scan, clock trees, routing and GDS of both levels from one `make signoff`; the partition's whole sign-off (SIGNOFF PASS in runs 11, 12, 14, 15, 17 and 18); the top's whole sign-off (SIGNOFF PASS in runs 15 and 18); the partition's timing models derated and timed on sign-off's extraction, one corner a session, so that the top's sign-off sees boundary paths; flat timing with the top's port references; the keep-out on the 5 nm grid without a snap stage; one script for the extracted-limit repairs; the strict antenna check of the top's whole GDS; hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
 
 The top's setup and slew misses of run 12 were closed in run 13 (`runs/r13_top_closure.rst`): the top's global route now leaves Metal2 and Metal3 more room (adjustments 0.45 and 0.3), which ended the detours of strip nets down the channels to the die's south edge; the finishing stage takes out the resizer's single-fanout rebuffer chains; the top stages from the global route on extract with the technology LEF's via resistance and read the extraction at each corner with sign-off's capacitance unit (1.12 at slow, 0.88 at fast), so that the flow's final slack equals sign-off's; the ECO stage sizes for setup on the finished routes and repairs hold with a delay cell at each endpoint's own pin. Since run 17 the partition's routed stages read their extraction the same way, and its constraints after the extraction, because the port budgets take their reference from the clock's mean arrival when the constraints are read; the flow's final hold then equals sign-off's (+0.085 ns). Run 17's top missed hold, clock-pin slew and slew at one split clock leaf and one scan net. The ECO stage now gives each group of a leaf's far sinks its own buffer and ends with a closing round on the final extraction (`runs/r17_clean_signoff.rst`), and run 18 passes with it.
 
@@ -89,4 +89,4 @@ Open (run records 10, 15, 16, 17 and 18; the trunk rows are in `signoff/pending`
 
 - The trunk report fails at both levels: the router leaves trunk stretches on Metal2 and Metal3 away from their pins. Four ways of routing the trunks were tried in run 10 and several more in run 16. Since run 17 the partition's trunk rule is also wide on Metal2 and Metal3 (1.38 um width, 2.0 um spacing; the router narrows it at the pins), which left 12 stretches of 6 to 15 um on 7 of 238 trunks (run 15: 109 on 61) with a clean router result. At the top the same rule kept the rerouting stage from converging (trials T1 and T2 of run 16), so the top keeps the double rule on Metal4 and Metal5 with the guide cut: 61 stretches on 38 of 216 trunks in run 18. Routing the straying trunks again with the router's layer range set to Metal4 and Metal5, or with a stricter rule, did not reach zero router violations around them. After these three attempts (runs 10, 16 and 17) the item stays open with its best figures.
 
-Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (runs 12, 14 and 18). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20; the draws of `--seed 1` to `3` leave three to four each, among them the new release stage stuck inactive (visible only for a reset held from power-up without a falling edge) and its `test_mode` arm (no bench sets `test_mode`). That rests on reading the RTL, not on a proof. The top run `reg_reset_slow_access` cannot provoke its case on this design, because no core access outlasts the front end's restart after a register-port reset.
+Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (runs 18 and 19). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20, and the draws of `--seed 1`, `2` and `3` leave three, four and four (`runs/r19_bench_mutants.rst`, with the argument for each). Among them are the release stage's reset term and its `test_mode` arm. The partition's `reset` run now holds the core reset from time zero with no falling edge and the new `test_mode` run sets `test_mode` through a reset, and both catch these mutants from some power-up states, but the mutant runs start every register at all ones, where the channel's `busy_q` opens the gate on the first edge, so no bench can kill them there. The other survivors rest on reading the RTL, not on a proof. The top run `reg_reset_slow_access` now reaches its case: a read cut by a short register-port reset is held in the core by a core reset until after the front end has restarted, and a following write must wait for it.
