@@ -15,8 +15,16 @@ foreach net [$block getNets] {
   if {[dict exists $routed $net] || [$net isSpecial]} {
     continue
   }
-  set_wire_type $net FIXED
-  $net clearGuides
+  if {[$net getWire] eq "NULL"} {
+    $net clearGuides
+    continue
+  }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    hold_net $net
+  } else {
+    set_wire_type $net FIXED
+    $net clearGuides
+  }
 }
 
 if {$::env(TRUNK_MODE) eq "trunks"} {

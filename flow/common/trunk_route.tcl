@@ -73,12 +73,9 @@ proc unroute_changed_trunks {before} {
   return $changed
 }
 
-# the wire's paths are written again with another type, which is how the router tells fixed wiring from its own
-proc set_wire_type {net type} {
+# the wire's paths as a list of codes, and the wire written again from such a list with a given type
+proc wire_ops {net} {
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return
-  }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set ops {}
@@ -86,7 +83,7 @@ proc set_wire_type {net type} {
     if {$op == $odb::dbWireDecoder_PATH} {
       lappend ops [list path [$decoder getLayer]]
     } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
-      lappend ops [list path [$decoder getJunctionValue]]
+      lappend ops [list path [$decoder getJunctionValue] [$decoder getLayer]]
     } elseif {$op == $odb::dbWireDecoder_SHORT} {
       lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer]]
     } elseif {$op == $odb::dbWireDecoder_VWIRE} {
@@ -114,7 +111,14 @@ proc set_wire_type {net type} {
       utl::error FLW 101 "[$net getName]: wire code $op can't be written again"
     }
   }
+  return $ops
+}
 
+proc write_wire {net ops type} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    set wire [odb::dbWire_create $net]
+  }
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   set count [llength $ops]
@@ -141,8 +145,101 @@ proc set_wire_type {net type} {
   $encoder end
 }
 
+# the router tells fixed wiring from its own by the type of the wire's paths
+proc set_wire_type {net type} {
+  if {[$net getWire] ne "NULL"} {
+    write_wire $net [wire_ops $net] $type
+  }
+}
+
+# A held net on the clock rule stands in as obstructions of its own shapes while the other nets are routed, and
+# its wire and guides are put back afterwards. The router reads a wire's width from its layer and skips the
+# rule, so a fixed wire of double width would be taken for a narrow one and other nets placed 0.1 um too close.
+proc hold_net {net} {
+  global held
+  set block [ord::get_db_block]
+  set wire [$net getWire]
+  set ops [wire_ops $net]
+  set blocks {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          utl::error FLW 107 "[$net getName]: a via of the block can't be held"
+        }
+        set point [$path_shape cget -point]
+        foreach box [$via getBoxes] {
+          lappend blocks [odb::dbObstruction_create $block [$box getTechLayer] [expr {[$point x] + [$box xMin]}] \
+            [expr {[$point y] + [$box yMin]}] [expr {[$point x] + [$box xMax]}] [expr {[$point y] + [$box yMax]}]]
+        }
+      } else {
+        lappend blocks [odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+
+  # patches sit at the last point on the layer the path has reached
+  set layer ""
+  foreach op $ops {
+    set values [lassign $op kind]
+    switch $kind {
+      path { set layer [lindex $values end] }
+      short - vwire { set layer [lindex $values 1] }
+      point { lassign $values x y }
+      tech_via {
+        set via [lindex $values 0]
+        set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+      }
+      rect {
+        lassign $values x0 y0 x1 y1
+        lappend blocks [odb::dbObstruction_create $block $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] \
+          [expr {$y + $y1}]]
+      }
+    }
+  }
+
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested]]
+  }
+  $net clearGuides
+  odb::dbWire_destroy $wire
+  dict set held [$net getName] [list $ops $blocks $guides]
+}
+
+proc release_held {} {
+  global held
+  if {![info exists held]} {
+    return
+  }
+  set block [ord::get_db_block]
+  dict for {name entry} $held {
+    lassign $entry ops blocks guides
+    foreach obstruction $blocks {
+      odb::dbObstruction_destroy $obstruction
+    }
+    set net [$block findNet $name]
+    write_wire $net $ops ROUTED
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+  }
+  set held {}
+}
+
 # Trunks without wires are routed alone in a session of their own, with every other wire held, every other
-# guide set aside and Metal4 and Metal5 as the routing layers, and their wires are read back here. The router
+# guide set aside and Metal4 and Metal5 as the routing layers, and their wires are read back here. All trunks
+# are then held for the router's next call, and release_trunks puts them back. The router
 # keeps its layer range for the rest of a session, so the other nets can't be routed after it in the same one.
 # Edge nets without wires follow in another session, on Metal2 to Metal5 with Metal2 and Metal3 blocked
 # outside a window around each pin. Nets that a session leaves in a violation stay free for the next routing
@@ -161,8 +258,8 @@ proc route_trunks {report} {
       set free [dict merge $free [route_alone $mode $names ${base}_$mode]]
     }
     foreach net $nets {
-      if {![dict exists $free [$net getName]]} {
-        set_wire_type $net FIXED
+      if {![dict exists $free [$net getName]] && [$net getWire] ne "NULL"} {
+        hold_net $net
       }
     }
   }
@@ -236,7 +333,5 @@ proc layer_rule {names} {
 }
 
 proc release_trunks {} {
-  foreach net [concat [trunk_nets] [edge_nets]] {
-    set_wire_type $net ROUTED
-  }
+  release_held
 }

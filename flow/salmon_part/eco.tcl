@@ -83,6 +83,7 @@ global_connect
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1]
 route_trunks $reports/5_4_trunks_drc.rpt
 detailed_route {*}$route_args
+release_trunks
 
 # the new nets can break the antenna rule, and each diode round routes its nets again
 set round 0
@@ -92,9 +93,9 @@ while {[check_antennas] && $round < 2} {
   unroute_changed_trunks $pins
   route_trunks $reports/5_4_trunks_drc.rpt
   detailed_route {*}$route_args
+  release_trunks
   incr round
 }
-release_trunks
 set markers [regexp -all -line {^violation type:} [read [set drc [open $reports/5_4_eco_drc.rpt]]]]
 close $drc
 utl::info FLW 63 "$markers router violations"

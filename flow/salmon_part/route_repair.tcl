@@ -91,6 +91,7 @@ foreach inst [$block getInsts] {
 global_connect
 route_trunks $reports/5_route_trunks_drc.rpt
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+release_trunks
 # the rerouted nets can break the antenna rule again; a diode at the pin and another routing pass mend them
 set round 0
 while {[check_antennas] && $round < 2} {
@@ -99,9 +100,9 @@ while {[check_antennas] && $round < 2} {
   unroute_changed_trunks $pins
   route_trunks $reports/5_route_trunks_drc.rpt
   detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+  release_trunks
   incr round
 }
-release_trunks
 set markers [regexp -all -line {^violation type:} [read [set drc [open $reports/5_route_drc.rpt]]]]
 close $drc
 utl::info FLW 63 "$markers router violations"

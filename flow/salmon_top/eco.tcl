@@ -184,6 +184,7 @@ proc route_changes {before drc} {
   utl::info FLW 83 "[dict size $nets] nets routed again"
   route_trunks [file rootname $drc]_trunks.rpt
   detailed_route -output_drc $drc -verbose 1
+  release_trunks
   set round 0
   while {[check_antennas] && $round < 2} {
     set pins [trunk_pins]
@@ -191,9 +192,9 @@ proc route_changes {before drc} {
     unroute_changed_trunks $pins
     route_trunks [file rootname $drc]_trunks.rpt
     detailed_route -output_drc $drc -verbose 1
+    release_trunks
     incr round
   }
-  release_trunks
 }
 
 proc write_final {fill_cells} {

@@ -115,6 +115,7 @@ utl::info FLW 52 "$changed cells added or resized, [dict size $nets] nets routed
 set route_args [list -output_drc $::env(TOP_BUILD)/10_route_drc.rpt -verbose 1]
 route_trunks $::env(TOP_BUILD)/10_trunks_drc.rpt
 detailed_route {*}$route_args
+release_trunks
 set round 0
 while {[check_antennas] && $round < 2} {
   set pins [trunk_pins]
@@ -122,9 +123,9 @@ while {[check_antennas] && $round < 2} {
   unroute_changed_trunks $pins
   route_trunks $::env(TOP_BUILD)/10_trunks_drc.rpt
   detailed_route {*}$route_args
+  release_trunks
   incr round
 }
-release_trunks
 
 # fill without decap cells, whose Metal1 breaks M1.b next to routing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -40,6 +40,7 @@ utl::info FLW 51 "$cleared nets in conflict routed again"
 set route_args [list -output_drc $::env(TOP_BUILD)/9_route_drc.rpt -verbose 1]
 route_trunks $::env(TOP_BUILD)/9_trunks_drc.rpt
 detailed_route {*}$route_args
+release_trunks
 
 # long nets that the router moved up or down can break the antenna rule again
 set round 0
@@ -49,9 +50,9 @@ while {[check_antennas] && $round < 2} {
   unroute_changed_trunks $pins
   route_trunks $::env(TOP_BUILD)/9_trunks_drc.rpt
   detailed_route {*}$route_args
+  release_trunks
   incr round
 }
-release_trunks
 
 global_connect
 write_db $::env(TOP_BUILD)/9_route.odb
