@@ -104,8 +104,9 @@ if {$::env(TRUNK_MODE) eq "trunks"} {
       if {[$iterm getNet] eq "NULL" || [dict exists $routed [$iterm getNet]]} {
         continue
       }
-      foreach box [$iterm getGeometries] {
-        if {[$box getTechLayer] eq $metal4} {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer box
+        if {$layer eq $metal4} {
           lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
