@@ -78,52 +78,6 @@ if {$::env(TRUNK_MODE) eq "trunks"} {
     }
   }
   utl::info FLW 106 "[llength $windows] pin windows, Metal2 and Metal3 blocked in $blocks pieces"
-
-  # A Metal4 pin of another net inside a window (the signal pins stacked above a clock pin) keeps its track
-  # clear through the window, which is the only way out of a pin at a block's or the die's edge
-  set metal4 [$tech findLayer Metal4]
-  set clear [expr {round(0.5 * $dbu)}]
-  set kept 0
-  set pins {}
-  foreach bterm [$block getBTerms] {
-    if {![dict exists $routed [$bterm getNet]]} {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          if {[$box getTechLayer] eq $metal4} {
-            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          }
-        }
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [dict exists $routed [$iterm getNet]]} {
-        continue
-      }
-      foreach geometry [$iterm getGeometries] {
-        lassign $geometry layer box
-        if {$layer eq $metal4} {
-          lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-  foreach pin $pins {
-    lassign $pin px0 py0 px1 py1
-    foreach window $windows {
-      lassign $window wx0 wy0 wx1 wy1
-      if {$px1 >= $wx0 && $px0 <= $wx1 && $py1 >= $wy0 && $py0 <= $wy1} {
-        odb::dbObstruction_create $block $metal4 [expr {$px0 - $clear}] [expr {max($wy0, [$die yMin])}] \
-          [expr {$px1 + $clear}] [expr {min($wy1, [$die yMax])}]
-        incr kept
-      }
-    }
-  }
-  utl::info FLW 108 "$kept Metal4 pins of other nets kept clear in the windows"
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   detailed_route -output_drc $::env(TRUNK_DRC) -verbose 1
 }

@@ -24,6 +24,17 @@ proc clock_rule_nets {edge} {
   return $found
 }
 
+# A net to a partition's clock pin is left free after it is routed alone: the Metal4 pin stacked above the
+# clock pin can only be left on its own track, which the held net would otherwise keep for good.
+proc at_block {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc trunk_nets {} {
   return [clock_rule_nets 0]
 }
@@ -243,7 +254,7 @@ proc release_held {} {
 # keeps its layer range for the rest of a session, so the other nets can't be routed after it in the same one.
 # Edge nets without wires follow in another session, on Metal2 to Metal5 with Metal2 and Metal3 blocked
 # outside a window around each pin. Nets that a session leaves in a violation stay free for the next routing
-# pass; every other trunk and edge net is held.
+# pass, and so do the nets to a partition's clock pin; every other trunk and edge net is held.
 proc route_trunks {report} {
   set free {}
   set base [file rootname $report]
@@ -258,7 +269,7 @@ proc route_trunks {report} {
       set free [dict merge $free [route_alone $mode $names ${base}_$mode]]
     }
     foreach net $nets {
-      if {![dict exists $free [$net getName]] && [$net getWire] ne "NULL"} {
+      if {![dict exists $free [$net getName]] && [$net getWire] ne "NULL" && ![at_block $net]} {
         hold_net $net
       }
     }
