@@ -215,3 +215,25 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - partition 399,957, top 284,491
      - 27,060 and 16,799
      - ``r18_release_signoff.rst``, ``r18_timing.rst``, ``r18_trunk_report.txt``
+   * - 19
+     - both benches: partition reset held from time zero, ``test_mode`` run; top slow-access run reaches its case
+     - RTL simulation, mutants (default draws and ``--seed 1`` to ``3``), gate-level simulation on run 18's netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r19_bench_mutants.rst``
+   * - 20
+     - both levels: clock trunks routed first and alone on Metal4 and Metal5, padded clock cells, held nets as obstructions; trials on run 18's builds
+     - partition: GDS and whole sign-off (trial P2); top: rerouting stage
+     - partition +0.799 (sign-off)
+     - 0
+     - partition +0.016 (sign-off)
+     - 0
+     - partition: 0 router, drc and lvs pass; trunk report 0 findings on 239 trunks
+     - partition 399,880
+     - 27,049
+     - ``r20_trunks_first.rst``, ``r20_part_p2_signoff.txt``

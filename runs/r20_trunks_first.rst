@@ -89,7 +89,8 @@ Trials
      - see below
      - 0 findings on 215 trunks after the rerouting stage
 
-Trial P's stages, against run 18:
+Trials XE2 to T held the routed trunks as fixed wires, which the next section replaces. Trial P's stages,
+against run 18:
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,39 @@ diodes routed alone again and 298, 24, 15, 0, then 69, 5, 0. Setup after the glo
 against run 18's +0.260 ns at the same stage. The finishing stage first stopped on the placement check after
 the fill, which read the padding of ``clkbuf_0_reg_clk`` as a rule; the padding is now set back to 0 after each
 legalization, and the stage was run again.
+
+Held wires of double width
+--------------------------
+
+Trial P's sign-off (``signoff run signoff/salmon_part.toml -j 6``) passed 27 checks, with setup +0.954 ns and
+hold +0.046 ns, and failed two. Both listed the same faults, between trunks and signal nets on Metal4 and
+Metal5, which the router had reported clean::
+
+   fail rules/Metal_Spacing/Metal4: 9 ... clknet_1_0_0_u_cand_writer.g_queue[0].queue_clk and net9030 at 491.810 387.360 um ...
+   fail rules/Metal_Spacing/Metal5: 2 ... clknet_2_1_0_u_channel1.datapath_clk and net10241 at 605.253 308.960 um ...
+   fail rule/M4.b: 8 ...  fail rule/M5.b: 2 ...  fail rule/M5.e: 1
+
+The router reads a stored wire's width from its layer and skips the wire's rule, so a held trunk of 0.4 um was
+taken for a wire of 0.2 um, and the other nets were placed up to 0.1 um too close to it. The same reading is
+behind the opens that earlier stages saw on rule wires read back from a database. A held net is therefore no
+longer a fixed wire: while the other nets are routed, its shapes (wires, via layers and patches) stand in as
+obstructions, its wire and guides are set aside, and both are put back after each routing call. On trial P's
+final database the hold and release of the 239 nets made 14,748 obstructions in under a second and gave back
+identical wires. Within a stage the antenna check runs on the released wires.
+
+Trial P2 is the whole partition flow again (``make part-final`` at ``769b8d3``, from synthesis, because the
+bench's plusargs in the design file had changed): trunks alone 283, 9, 1, 0 and the port's net 0; first two
+passes 6425, 1440; repair 1440, 1440, 1440, 37, 0; ECO 828, 73, 44, 0, then 204, 3, 1, 0 after the diodes;
+hold and antenna repair 490, 161, 137, 0, then 4, 0. The trunk report finds nothing on 239 trunks
+(``make part-trunk`` on the final database). The flow's extracted slack is +0.469 ns setup and +0.016 ns hold;
+27,049 cells; routed stages 44 min. Its sign-off (``signoff run signoff/salmon_part.toml -j 6``, excerpt in
+``r20_part_p2_signoff.txt``) passes every check: SIGNOFF PASS with 29 checks, setup +0.799 ns, hold +0.016 ns,
+33.42 mW, routing, DRC and LVS clean. Hold is thinner than run 18's +0.085 ns, because the nets routed again
+after the hold repair of the last routing stage (464) took 0.084 ns of its 0.1 ns margin.
+
+At the top, with the obstruction hold, the rerouting stage stopped at 12 violations after 64 passes, all
+Metal4 spacing at the partitions' ``wf_rd_data`` pins that are stacked above their clock pins
+(``u_reg_bank.wave_data[63]``, ``[127]``, ``[177]``, ``[255]``). The held nets to the clock pins had taken the
+only exit of those pins. Keeping the Metal4 track of such a pin clear through the edge net's window made the
+edge session itself stall at 16 to 17 violations (52 passes, over 2 min each), so that change was taken out
+again, and the nets to a partition's clock pin are now routed alone and then left free for the router.
