@@ -168,3 +168,10 @@ Metal4 spacing at the partitions' ``wf_rd_data`` pins that are stacked above the
 only exit of those pins. Keeping the Metal4 track of such a pin clear through the edge net's window made the
 edge session itself stall at 16 to 17 violations (52 passes, over 2 min each), so that change was taken out
 again, and the nets to a partition's clock pin are now routed alone and then left free for the router.
+
+The top was then run again from its first routing stage with that change (at ``10b5cc1``): trunks alone and
+the 6 edge nets alone routed clean, the first two passes of the rest gave 10458, 1129, and the rerouting stage
+3286, 817, 601, 67, after which one clip of the fifth pass ran on a single thread for 25 minutes without
+finishing. That run was stopped. The top's routing with held obstructions is therefore not yet shown to
+converge, its trunk report after the rerouting stage with fixed wires (trial T: 0 findings on 215 trunks) came
+from wires that the router had read too narrow, and no top sign-off was run in this record.
