@@ -175,3 +175,7 @@ the 6 edge nets alone routed clean, the first two passes of the rest gave 10458,
 finishing. That run was stopped. The top's routing with held obstructions is therefore not yet shown to
 converge, its trunk report after the rerouting stage with fixed wires (trial T: 0 findings on 215 trunks) came
 from wires that the router had read too narrow, and no top sign-off was run in this record.
+
+The top's flow scripts were therefore set back to release 1.3's, which route the trunks among the other nets
+and are known to converge, while the partition keeps the procedure. The trial scripts of the top stay in the
+history (commits ``ba53e89`` to ``10b5cc1``).
