@@ -89,6 +89,6 @@ The partition's own sign-off reads its antennas in full, but at the top the part
 
 Open (run records 10, 15, 16, 17, 18 and 20; the trunk rows are in `signoff/pending`):
 
-- The trunk report fails at both levels in the last clean run (run 18: partition 12 stretches on 7 of 238 trunks, top 61 on 38 of 216). Since then the flow routes the trunks first and alone on Metal4 and Metal5 (run 20, `runs/r20_trunks_first.rst`): every cell on a trunk is padded by two sites while it is legalized, the trunks are routed in a session of their own with via stacks below Metal4, the nets at the partition's port and the top's nets to a partition clock pin are routed alone between pin windows, and the held nets stand in as obstructions of their own shapes while the rest is routed. On the partition, trial P2 of run 20 (the whole flow at `769b8d3`) gives a trunk report without a finding on 239 trunks and SIGNOFF PASS for `salmon_part` (29 checks, setup +0.799 ns, hold +0.016 ns). At the top, on run 18's partition views, the trunks came out clean after the rerouting stage while they were held as fixed wires, which the router reads too narrow, and with the obstruction hold the rerouting stage did not finish (one clip ran 25 minutes on a single thread and the run was stopped), so the top's flow stays as in release 1.3 and its trunk report still fails. No clean `make signoff` has the procedure yet, so the rows in `signoff/pending` stay until one does.
+- The trunk report fails at both levels in the last clean run (run 18: partition 12 stretches on 7 of 238 trunks, top 61 on 38 of 216). Since then the partition's flow routes the trunks first and alone on Metal4 and Metal5 (run 20, `runs/r20_trunks_first.rst`): every cell on a trunk is padded by two sites while it is legalized, the trunks are routed in a session of their own with via stacks below Metal4, the port's net is routed alone between pin windows, and the held nets stand in as obstructions of their own shapes while the rest is routed. On the partition, trial P2 of run 20 (the whole flow at `769b8d3`) gives a trunk report without a finding on 239 trunks and SIGNOFF PASS for `salmon_part` (29 checks, setup +0.799 ns, hold +0.016 ns). At the top, on run 18's partition views, the trunks came out clean after the rerouting stage while they were held as fixed wires, which the router reads too narrow, and with the obstruction hold the rerouting stage did not finish (one clip ran 25 minutes on a single thread and the run was stopped), so the top's flow stays as in release 1.3 and its trunk report still fails. No clean `make signoff` has the partition's procedure yet, so the rows in `signoff/pending` stay until one does.
 
 Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (runs 18 and 19). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20, and the draws of `--seed 1`, `2` and `3` leave three, four and four (`runs/r19_bench_mutants.rst`, with the argument for each). Among them are the release stage's reset term and its `test_mode` arm. The partition's `reset` run now holds the core reset from time zero with no falling edge and the new `test_mode` run sets `test_mode` through a reset, and both catch these mutants from some power-up states, but the mutant runs start every register at all ones, where the channel's `busy_q` opens the gate on the first edge, so no bench can kill them there. The other survivors rest on reading the RTL, not on a proof. The top run `reg_reset_slow_access` now reaches its case: a read cut by a short register-port reset is held in the core by a core reset until after the front end has restarted, and a following write must wait for it.
