@@ -236,4 +236,4 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - partition: 0 router, drc and lvs pass; trunk report 0 findings on 239 trunks
      - partition 399,880
      - 27,049
-     - ``r20_trunks_first.rst``, ``r20_part_p2_signoff.txt``
+     - ``r20_trunks_first.rst``, ``r20_part_p2_signoff.txt``, ``r20_part_p2_route.png``

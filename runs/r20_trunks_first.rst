@@ -179,3 +179,5 @@ from wires that the router had read too narrow, and no top sign-off was run in t
 The top's flow scripts were therefore set back to release 1.3's, which route the trunks among the other nets
 and are known to converge, while the partition keeps the procedure. The trial scripts of the top stay in the
 history (commits ``ba53e89`` to ``10b5cc1``).
+
+``r20_part_p2_route.png`` is trial P2's routed partition, made by ``scripts/picture.sh`` from its final database.
