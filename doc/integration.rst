@@ -214,7 +214,7 @@ The two clocks are asynchronous to each other, and the macro synchronizes every 
      - 0.568
      - 18
 
-Inside both levels the clock trunks (every clock net above the leaves, and every net to a partition's ``core_clk`` pin) carry a non-default rule (``clock_trunk`` in the partition, ``clock_double`` in the top) that doubles the minimum width and spacing on Metal4 and Metal5 (0.4 um width, 0.42 um spacing). The net of the partition's ``core_clk`` port has the same rule under its own name (``clock_port``) and ends at a buffer beside the pin. A trunk must run on Metal4 and Metal5 and may use Metal1 to Metal3 only within 6 um of one of its pins. The partition routes its trunks before any other net and holds them while the rest is routed (``flow/common/trunk_route.tcl``), so a change to a partition trunk must be routed the same way. ``scripts/trunk_report.tcl`` (``make part-trunk``, ``make top-trunk``) checks both rules.
+Inside both levels the clock trunks (every clock net above the leaves, and every net to a partition's ``core_clk`` pin) carry a non-default rule (``clock_trunk`` in the partition, ``clock_double`` in the top) that doubles the minimum width and spacing on Metal4 and Metal5 (0.4 um width, 0.42 um spacing). The net of the partition's ``core_clk`` port has the same rule under its own name (``clock_port``) and ends at a buffer beside the pin. That pin stands alone on Metal4 in the middle of the partition's north pin range, with no other pin within 5 um, so the top's net reaches it on Metal4. A trunk must run on Metal4 and Metal5 and may use Metal1 to Metal3 only within 6 um of one of its pins. Both levels route their trunks before any other net and hold them while the rest is routed (``flow/common/trunk_route.tcl``), so a change to a trunk must be routed the same way. ``scripts/trunk_report.tcl`` (``make part-trunk``, ``make top-trunk``) checks both rules.
 
 .. list-table::
    :header-rows: 1

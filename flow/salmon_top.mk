@@ -99,31 +99,31 @@ top-grid-test:
 
 top-cts: $(TOP_BUILD)/6_cts.odb
 
-$(TOP_BUILD)/stamps/6_cts.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/trunk_rule.tcl
+$(TOP_BUILD)/stamps/6_cts.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/trunk_rule.tcl
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_PART_VIEWS)/salmon_part_fast.lib $(TOP_BUILD)/stamps/6_cts.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/6_cts.log $(TOP_FLOW)/cts.tcl
 
 top-route: $(TOP_BUILD)/7_groute.odb
 
-$(TOP_BUILD)/stamps/7_groute.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/route.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
+$(TOP_BUILD)/stamps/7_groute.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/route.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
 $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/stamps/7_groute.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/7_groute.log $(TOP_FLOW)/route.tcl
 
 top-droute: $(TOP_BUILD)/8_droute.odb
 
-$(TOP_BUILD)/stamps/8_droute.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/droute.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
+$(TOP_BUILD)/stamps/8_droute.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/droute.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
 $(TOP_BUILD)/8_droute.odb: $(TOP_BUILD)/7_groute.odb $(TOP_BUILD)/stamps/8_droute.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/8_droute.log $(TOP_FLOW)/droute.tcl
 
 top-reroute: $(TOP_BUILD)/9_route.odb
 
-$(TOP_BUILD)/stamps/9_route.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/reroute.tcl flow/common/parasitics.tcl
+$(TOP_BUILD)/stamps/9_route.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_FLOW)/reroute.tcl flow/common/parasitics.tcl
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_droute.odb $(TOP_BUILD)/stamps/9_route.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/9_route.log $(TOP_FLOW)/reroute.tcl
 
 top-finish: $(TOP_BUILD)/10_final.odb
 
-$(TOP_BUILD)/stamps/10_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/finish.tcl \
+$(TOP_BUILD)/stamps/10_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/finish.tcl \
   flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/rebuffer_chains.tcl flow/common/parasitics.tcl
 $(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/9_route.odb $(TOP_BUILD)/stamps/10_final.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/10_final.log $(TOP_FLOW)/finish.tcl
@@ -131,7 +131,7 @@ $(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/9_route.odb $(TOP_BUILD)/stamps/10_final
 top-eco: $(TOP_BUILD)/11_final.odb
 
 # the last slew and capacitance misses, repaired on the finished database's extracted wires
-$(TOP_BUILD)/stamps/11_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/trunk_rule.tcl \
+$(TOP_BUILD)/stamps/11_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/trunk_rule.tcl \
   flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
 $(TOP_BUILD)/11_final.odb: $(TOP_BUILD)/10_final.odb $(TOP_BUILD)/stamps/11_final.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/11_final.log $(TOP_FLOW)/eco.tcl

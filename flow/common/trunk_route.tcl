@@ -3,8 +3,8 @@
 # router among the other nets, a trunk takes Metal2 and Metal3 wherever that is shorter than two via stacks,
 # because the router follows neither its guides nor the clock layer range.
 
-# The nets on a clock rule that reach a port or a macro pin are edge nets. Those pins lie on Metal2 among
-# signal pins, the partition's clock pins with Metal4 pins stacked above them, so a via stack can't start there.
+# The nets on a clock rule that reach a port or a macro pin are edge nets. An SRAM's clock pin lies on Metal2
+# among its signal pins, so a via stack can't start there.
 proc clock_rule_nets {edge} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
@@ -22,17 +22,6 @@ proc clock_rule_nets {edge} {
     }
   }
   return $found
-}
-
-# A net to a partition's clock pin is left free after it is routed alone: the Metal4 pin stacked above the
-# clock pin can only be left on its own track, which the held net would otherwise keep for good.
-proc at_block {net} {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 proc trunk_nets {} {
@@ -254,7 +243,7 @@ proc release_held {} {
 # keeps its layer range for the rest of a session, so the other nets can't be routed after it in the same one.
 # Edge nets without wires follow in another session, on Metal2 to Metal5 with Metal2 and Metal3 blocked
 # outside a window around each pin. Nets that a session leaves in a violation stay free for the next routing
-# pass, and so do the nets to a partition's clock pin; every other trunk and edge net is held.
+# pass; every other trunk and edge net is held.
 proc route_trunks {report} {
   set free {}
   set base [file rootname $report]
@@ -269,7 +258,7 @@ proc route_trunks {report} {
       set free [dict merge $free [route_alone $mode $names ${base}_$mode]]
     }
     foreach net $nets {
-      if {![dict exists $free [$net getName]] && [$net getWire] ne "NULL" && ![at_block $net]} {
+      if {![dict exists $free [$net getName]] && [$net getWire] ne "NULL"} {
         hold_net $net
       }
     }

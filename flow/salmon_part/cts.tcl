@@ -95,8 +95,8 @@ foreach inst $srams {
   utl::info FLW 51 [format "%s clocked from %s, %.1f um from its driver" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
-# A buffer beside the port's pin drives the tree, so that the port's net stays within reach of its pins. That
-# net is routed among the signal pins, and the trunks from the buffer on are routed alone on Metal4 and Metal5.
+# A buffer beside the port's pin drives the tree, so that the port's net stays short. The pin stands alone on
+# Metal4, and the port's net and the trunks from the buffer on are routed alone on Metal4 and Metal5.
 set port_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set dbu [$block getDbUnitsPerMicron]
 insert_buffer -net core_clk -buffer_cell sg13g2_buf_8 -buffer_name port_clock_buffer \

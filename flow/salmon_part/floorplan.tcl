@@ -105,7 +105,7 @@ foreach name [lsort -dictionary [lmap port [get_ports adc_data*] {get_name $port
 lappend west_adc adc_valid
 set north_pins {}
 foreach port [get_ports -filter "direction != power && direction != ground"] {
-  if {![string match adc_* [get_name $port]]} {
+  if {![string match adc_* [get_name $port]] && [get_name $port] ne "core_clk"} {
     lappend north_pins [get_name $port]
   }
 }
@@ -114,6 +114,16 @@ set east_adc_x [expr {3 * $die_width / 4}]
 set_io_pin_constraint -pin_names $west_adc -region bottom:[expr {$west_adc_x - 40}]-[expr {$west_adc_x + 40}] -group -order
 set_io_pin_constraint -pin_names $east_adc -region bottom:[expr {$east_adc_x - 40}]-[expr {$east_adc_x + 40}] -group -order
 set_io_pin_constraint -pin_names $north_pins -region top:$margin_x-$north_end
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4}
+# The clock pin stands alone on Metal4, the trunk layer, with no pin on any layer within 5 um: place_pins
+# stacks a Metal2 and a Metal4 pin on each slot, and a clock pin among them can start its via stack to Metal4
+# only over the exits of its neighbours' pins (specification, clock distribution). It keeps the middle of the
+# north pin range, on a Metal4 track (the tracks above follow the sites).
+set clock_pin_x [expr {round(($margin_x + $north_end) / 2.0 / $site_width) * $site_width}]
+set clock_pin_gap 5.0
+place_pin -pin_name core_clk -layer Metal4 -location [list $clock_pin_x [expr {$die_height - 0.36}]] \
+  -pin_size {0.4 0.72}
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} \
+  -exclude top:[expr {$clock_pin_x - $clock_pin_gap}]-[expr {$clock_pin_x + $clock_pin_gap}]
+utl::info FLW 56 [format "core_clk pin on Metal4 at x %.2f um, no other pin within %.1f um" $clock_pin_x $clock_pin_gap]
 
 write_db $build/2_1_floorplan.odb

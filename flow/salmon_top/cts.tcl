@@ -1,5 +1,6 @@
 source $::env(TOP_FLOW)/stage.tcl
 source $::env(TOP_FLOW)/trunk_rule.tcl
+source flow/common/trunk_route.tcl
 read_corners
 read_db $::env(TOP_BUILD)/5_place.odb
 read_sdc $::env(TOP_SDC)
@@ -173,15 +174,16 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 repair_timing -hold -hold_margin 0.04
 
-detailed_placement
-check_placement -verbose
-global_connect
-
-# tree nets above the leaves get double width and spacing
+# tree nets above the leaves get double width and spacing, and their cells room for the via stacks
 create_ndr -name clock_double -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
 set rule [$block findNonDefaultRule clock_double]
 set upper [lindex [assign_trunk_rule $rule] 0]
 utl::info FLW 47 "$upper clock nets above the leaves carry clock_double"
+pad_clock_cells $clock_padding
+detailed_placement
+pad_clock_cells 0
+check_placement -verbose
+global_connect
 
 write_db $::env(TOP_BUILD)/6_cts.odb
 

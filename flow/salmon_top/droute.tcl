@@ -1,5 +1,6 @@
 source $::env(TOP_FLOW)/stage.tcl
 source flow/common/trunk_guides.tcl
+source flow/common/trunk_route.tcl
 read_corners
 read_db $::env(TOP_BUILD)/7_groute.odb
 source $platform/setRC.tcl
@@ -22,14 +23,19 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin 0.3
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.1
+pad_clock_cells $clock_padding
 detailed_placement
+pad_clock_cells 0
 global_route -end_incremental
 cut_trunk_guides
 check_antennas
 estimate_parasitics -global_routing
 report_stage "guides"
 
+route_trunks $::env(TOP_BUILD)/8_trunks_drc.rpt
+
 # the first two passes of the router take most of its time, so they run in a session of their own and the
 # next one goes on from their wires
 detailed_route -droute_end_iter 1 -output_drc $::env(TOP_BUILD)/8_droute_drc.rpt -verbose 1
+release_trunks
 write_db $::env(TOP_BUILD)/8_droute.odb

@@ -2,6 +2,7 @@ source $::env(TOP_FLOW)/stage.tcl
 source flow/common/repair_limits.tcl
 source flow/common/trunk_guides.tcl
 source $::env(TOP_FLOW)/trunk_rule.tcl
+source flow/common/trunk_route.tcl
 read_corners
 read_db $::env(TOP_BUILD)/10_final.odb
 source $platform/setRC.tcl
@@ -147,9 +148,8 @@ delay_hold_endpoints 0.1 hold_delay
 lassign [assign_trunk_rule [$block findNonDefaultRule clock_double]] upper added
 utl::info FLW 89 "$upper clock nets above the leaves carry clock_double, $added of them new"
 
-# only new and resized cells move, and the nets they touch lose their wires. The router writes back every
-# net it holds, and wires with the wider rule that it read rather than routed come out with opens, so the
-# clock tree above the leaves is routed again too
+# only new and resized cells move, and the nets they touch lose their wires; a net on the clock rule among
+# them is routed alone again before the rest
 proc route_changes {before drc} {
   set block [ord::get_db_block]
   set nets {}
@@ -164,7 +164,9 @@ proc route_changes {before drc} {
       }
     }
   }
+  pad_clock_cells $::clock_padding
   detailed_placement
+  pad_clock_cells 0
   global_route -end_incremental
   cut_trunk_guides
   foreach inst [$block getInsts] {
@@ -174,22 +176,23 @@ proc route_changes {before drc} {
     }
   }
 
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      dict set nets $net 1
-    }
-  }
   foreach net [dict keys $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   utl::info FLW 83 "[dict size $nets] nets routed again"
+  route_trunks [file rootname $drc]_trunks.rpt
   detailed_route -output_drc $drc -verbose 1
+  release_trunks
   set round 0
   while {[check_antennas] && $round < 2} {
+    set pins [trunk_pins]
     repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+    unroute_changed_trunks $pins
+    route_trunks [file rootname $drc]_trunks.rpt
     detailed_route -output_drc $drc -verbose 1
+    release_trunks
     incr round
   }
 }

@@ -2,6 +2,7 @@ source $::env(TOP_FLOW)/stage.tcl
 source flow/common/repair_limits.tcl
 source flow/common/trunk_guides.tcl
 source flow/common/rebuffer_chains.tcl
+source flow/common/trunk_route.tcl
 read_corners
 read_db $::env(TOP_BUILD)/9_route.odb
 source $platform/setRC.tcl
@@ -65,7 +66,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+pad_clock_cells $clock_padding
 detailed_placement
+pad_clock_cells 0
 global_route -end_incremental
 cut_trunk_guides
 foreach inst [$block getInsts] {
@@ -103,13 +106,6 @@ foreach net [$block getNets] {
   }
 }
 
-# the router writes back every net it holds, and wires with the wider rule that it read rather than routed
-# come out with opens, so the clock tree above the leaves is routed again too
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set nets $net 1
-  }
-}
 foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -117,11 +113,17 @@ foreach net [dict keys $nets] {
 }
 utl::info FLW 52 "$changed cells added or resized, [dict size $nets] nets routed again"
 set route_args [list -output_drc $::env(TOP_BUILD)/10_route_drc.rpt -verbose 1]
+route_trunks $::env(TOP_BUILD)/10_trunks_drc.rpt
 detailed_route {*}$route_args
+release_trunks
 set round 0
 while {[check_antennas] && $round < 2} {
+  set pins [trunk_pins]
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+  unroute_changed_trunks $pins
+  route_trunks $::env(TOP_BUILD)/10_trunks_drc.rpt
   detailed_route {*}$route_args
+  release_trunks
   incr round
 }
 

@@ -1,4 +1,5 @@
 source $::env(TOP_FLOW)/stage.tcl
+source flow/common/trunk_route.tcl
 read_corners
 read_db $::env(TOP_BUILD)/8_droute.odb
 source $platform/setRC.tcl
@@ -7,8 +8,8 @@ restore_via_resistance $platform/lef/sg13g2_tech.lef
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 
 # the router keeps the wires that it finds and routes only nets without them, so every net in a conflict
-# that the first passes left goes back to its guides; so does the clock tree above the leaves, whose wires
-# with the wider rule come back from the first session with opens
+# that the first passes left goes back to its guides, the nets on the clock rule aside, which stay as routed
+# and are held
 set block [ord::get_db_block]
 set report [open $::env(TOP_BUILD)/8_droute_drc.rpt]
 set conflicts {}
@@ -22,29 +23,34 @@ foreach line [split [read $report] \n] {
   }
 }
 close $report
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set conflicts [$net getName] 1
-  }
+set held {}
+foreach net [concat [trunk_nets] [edge_nets]] {
+  dict set held [$net getName] 1
 }
 set cleared 0
 foreach name [dict keys $conflicts] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $held $name]} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-utl::info FLW 51 "$cleared nets in conflict or in the clock tree routed again"
+utl::info FLW 51 "$cleared nets in conflict routed again"
 
 set route_args [list -output_drc $::env(TOP_BUILD)/9_route_drc.rpt -verbose 1]
+route_trunks $::env(TOP_BUILD)/9_trunks_drc.rpt
 detailed_route {*}$route_args
+release_trunks
 
 # long nets that the router moved up or down can break the antenna rule again
 set round 0
 while {[check_antennas] && $round < 2} {
+  set pins [trunk_pins]
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+  unroute_changed_trunks $pins
+  route_trunks $::env(TOP_BUILD)/9_trunks_drc.rpt
   detailed_route {*}$route_args
+  release_trunks
   incr round
 }
 

@@ -1,5 +1,6 @@
 source $::env(TOP_FLOW)/stage.tcl
 source flow/common/trunk_guides.tcl
+source flow/common/trunk_route.tcl
 read_corners
 read_db $::env(TOP_BUILD)/6_cts.odb
 source $platform/setRC.tcl
@@ -53,7 +54,9 @@ for {set p 0} {$p < 4} {incr p} {
   }
 }
 utl::info FLW 50 "$diodes diodes at the partition edges"
+pad_clock_cells $clock_padding
 detailed_placement
+pad_clock_cells 0
 check_placement -verbose
 global_connect
 
@@ -90,7 +93,9 @@ foreach inst [$block getInsts] {
 # repair with the routed parasitics, setup again in the functional mode
 repair_design
 global_route -start_incremental
+pad_clock_cells $clock_padding
 detailed_placement
+pad_clock_cells 0
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/7_congestion_design.rpt
 
 # extraction after detailed routing has read up to 0.3 ns worse than these estimates, so setup keeps that margin
@@ -100,7 +105,9 @@ repair_timing -setup -repair_tns 100 -setup_margin 0.3
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.04
 global_route -start_incremental
+pad_clock_cells $clock_padding
 detailed_placement
+pad_clock_cells 0
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/7_congestion_timing.rpt
 
 # diodes alone, since jumpers would move clock nets off Metal4 and Metal5

@@ -3,6 +3,8 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+# sites of padding each side of a clock cell (specification, clock distribution)
+set clock_padding 2
 
 proc read_views {corner} {
   global platform sram_dir srams cell_corners sram_corners
