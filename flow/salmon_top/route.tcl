@@ -14,7 +14,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # the partitions' abstract carries no antenna values, so every net across their edge gets a diode beside
-# each partition input and beside each gate that a partition output drives
+# each partition input and beside each gate that a partition output drives. A partition's clock pin is the
+# exception: its net is a trunk from a buffer beside the pin, on Metal4 and Metal5 and joined to the buffer
+# from the first of them on, and a diode there stood in the next row, where the held net crossed the pin of
+# the cell between them.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set row_height [$diode getHeight]
 set diodes 0
@@ -35,6 +38,9 @@ for {set p 0} {$p < 4} {incr p} {
       continue
     }
     if {[$iterm isInputSignal]} {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        continue
+      }
       set pin [$iterm getBBox]
       if {[$pin yMin] > ([$outline yMin] + [$outline yMax]) / 2} {
         set y [expr {[$outline yMax] + 4 * $dbu}]
