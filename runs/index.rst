@@ -237,3 +237,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - partition 399,880
      - 27,049
      - ``r20_trunks_first.rst``, ``r20_part_p2_signoff.txt``, ``r20_part_p2_route.png``
+   * - 21
+     - both levels route trunks first; partition clock pin alone on Metal4; no diode on a partition's clock pin
+     - ``make -j 2 signoff`` from a clean checkout of ``8385918``
+     - partition +0.954, top +0.058 (sign-off)
+     - 0
+     - partition +0.077, top +0.095 (sign-off); flat fast -0.026
+     - 1 (top clock-pin slew 150.9 ps)
+     - trunk report 0 at both levels; strict antenna deck 8 markers
+     -
+     -
+     - ``r21_clean_signoff.rst``

@@ -8,7 +8,7 @@ Salmon-EDU is the multi-pulse echo detector of an automotive APD lidar receiver.
 
 Release 1.3 is the state of this repository at the commit that records run 18. Run 18 is one `make -j 2 signoff` from a clean checkout of commit `0a3bc17` with `build/` linked to an empty folder, from 14:53 to 19:52 on 2026-12-21 (`runs/r18_release_signoff.rst`). Its verdicts: `salmon_part` SIGNOFF PASS (28 checks passed), `salmon_top` SIGNOFF PASS (29 checks passed). Flat timing, scan shift through every chain, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass on that build, and the views were built. The antenna check of the top's whole GDS with the strict deck (`make top-antenna`, added after `0a3bc17`) was run on run 18's GDS with its make target's command and passes. **The design is not signed off:** the trunk report, an item of the requirements, fails at both levels (stretches of trunk wire on Metal2 and Metal3 away from their pins), and `make signoff` exits with an error for it. `signoff run --release` was not run, because that item is open at both levels. The commits after `0a3bc17` up to the release commit add the strict antenna check and change the documents and run records.
 
-After release 1.3 the partition's flow routes the clock trunks first and alone on Metal4 and Metal5 and holds them while the rest is routed (run 20, `runs/r20_trunks_first.rst`); the top's flow is still release 1.3's, and the benches have two more cases (run 19, `runs/r19_bench_mutants.rst`). The strict antenna check is fixed too: at the release commit it stopped inside `make signoff` whenever `build/` is a link, because KLayout took its relative report path from the GDS's folder. With absolute paths its bad case fails on its 12 markers and run 18's GDS passes through a linked build (31 rules, no marker). No release has been cut from this flow yet, and the figures below are run 18's.
+After release 1.3 both levels route the clock trunks first and alone on Metal4 and Metal5 and hold them while the rest is routed, the partition's `core_clk` pin stands alone on Metal4, and the strict antenna check takes absolute paths (runs 20 and 21). Run 21 is one `make -j 2 signoff` from a clean checkout of `8385918` (`runs/r21_clean_signoff.rst`): `salmon_part` SIGNOFF PASS (28 checks, setup +0.954 ns, hold +0.077 ns), and the trunk report passes at both levels (200 and 221 trunk nets, no violation). `salmon_top` fails sign-off on one clock-pin slew (150.9 ps against 150 ps; setup +0.058 ns, hold +0.095 ns), flat timing misses hold by 0.026 ns at the fast corner, and the strict antenna check finds 8 markers in the top's GDS; these are in `signoff/pending` and not yet traced. No release has been cut from this flow, and the table below still gives run 18's figures.
 
 Earlier releases: release 1.2 (run 15, commit `4aa48f7`) passed sign-off at both levels with the same open trunk item; release 1.1 (run 14, commit `2b36e31`) missed the clock-pin slew at the top, and release 1.0 (run 12, commit `3be52db`) the top's setup and slew limits. Run 17 rebuilt both levels with the partition's trunk rule also wide on Metal2 and Metal3 and missed three items at the top, which the ECO stage of commits `ae956fa` and `e362ec1` mends; run 18 is the first clean run with that stage.
 
@@ -87,8 +87,8 @@ The top's setup and slew misses of run 12 were closed in run 13 (`runs/r13_top_c
 
 The partition's own sign-off reads its antennas in full, but at the top the partitions are abstracts without antenna values, so the nets that cross a partition's edge are not judged there, and the kit's antenna deck takes a net as protected by any diode on it, even one that only a higher metal joins. `make top-antenna` therefore reads the top's whole GDS, partitions included, with the kit's deck changed so that a diode protects a gate on a layer only where that layer or one below joins them (`scripts/antenna_strict.sh`). Its bad case (`make top-antenna-test`) is an inverter with a Metal2 plate and a diode joined only on Metal3, which the kit's own deck passes.
 
-Open (run records 10, 15, 16, 17, 18 and 20; the trunk rows are in `signoff/pending`):
+Open (run records 10, 15 to 18, 20 and 21; the rows are in `signoff/pending`):
 
-- The trunk report fails at both levels in the last clean run (run 18: partition 12 stretches on 7 of 238 trunks, top 61 on 38 of 216). Since then the partition's flow routes the trunks first and alone on Metal4 and Metal5 (run 20, `runs/r20_trunks_first.rst`): every cell on a trunk is padded by two sites while it is legalized, the trunks are routed in a session of their own with via stacks below Metal4, the port's net is routed alone between pin windows, and the held nets stand in as obstructions of their own shapes while the rest is routed. On the partition, trial P2 of run 20 (the whole flow at `769b8d3`) gives a trunk report without a finding on 239 trunks and SIGNOFF PASS for `salmon_part` (29 checks, setup +0.799 ns, hold +0.016 ns). At the top, on run 18's partition views, the trunks came out clean after the rerouting stage while they were held as fixed wires, which the router reads too narrow, and with the obstruction hold the rerouting stage did not finish (one clip ran 25 minutes on a single thread and the run was stopped), so the top's flow stays as in release 1.3 and its trunk report still fails. No clean `make signoff` has the partition's procedure yet, so the rows in `signoff/pending` stay until one does.
+- Run 21, the first clean run with the trunks-first procedure at both levels, passes the trunk report at both levels and the partition's sign-off, but the top misses one clock-pin slew by 0.9 ps, flat timing misses hold by 0.026 ns at the fast corner, and the strict antenna check finds 8 markers in the top's GDS (`runs/r21_clean_signoff.rst`). None of the three is traced yet, so release 1.4 is not cut.
 
 Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (runs 18 and 19). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20, and the draws of `--seed 1`, `2` and `3` leave three, four and four (`runs/r19_bench_mutants.rst`, with the argument for each). Among them are the release stage's reset term and its `test_mode` arm. The partition's `reset` run now holds the core reset from time zero with no falling edge and the new `test_mode` run sets `test_mode` through a reset, and both catch these mutants from some power-up states, but the mutant runs start every register at all ones, where the channel's `busy_q` opens the gate on the first edge, so no bench can kill them there. The other survivors rest on reading the RTL, not on a proof. The top run `reg_reset_slow_access` now reaches its case: a read cut by a short register-port reset is held in the core by a core reset until after the front end has restarted, and a following write must wait for it.
