@@ -70,7 +70,7 @@ $(SIGNOFF_LOGS)/salmon_top.log: $(TOP_BUILD)/11_final.gds $(TOP_PART_VIEWS)/salm
 
 signoff: $(SIGNOFF_LOGS)/salmon_part.log $(SIGNOFF_LOGS)/salmon_top.log
 	$(MAKE) -k part-trunk top-trunk part-trunk-test top-keepout-final top-antenna top-antenna-test xcheck scan-shift scan-shift-test \
-	  flat-timing flat-timing-test views \
+	  flat-timing flat-timing-test flat-timing-apart-test views \
 	  CHECK_PART_DB=$(PART_BUILD)/6_final.odb CHECK_TOP_DB=$(TOP_BUILD)/11_final.odb \
 	  FLAT_PART_PARASITICS=build/signoff/salmon_part/parasitics FLAT_TOP_PARASITICS=build/signoff/salmon_top/parasitics
 	tail -q -n 1 $^

@@ -42,9 +42,9 @@ Views
      - ``func``, ``shift``
      - ``constraints/salmon_top.sdc`` with ``constraints/grade1.tcl`` (and ``constraints/salmon_top_shift.sdc`` for ``shift``), read on the routed database at the slow corner and written out resolved, so that each port budget holds the routed tree's reference
 
-The partition's views have the same kinds and names with ``salmon_part`` in place of ``salmon_top``. Its GDS and netlist are those of its final database. Its LEF and Liberty are the ones the top was built on, written by ``flow/salmon_top/abstract.tcl`` with ``flow/common/timing_model.tcl``, one session a corner, on sign-off's parasitics of the partition at that corner. Its SDC comes from ``constraints/salmon_part.sdc``. The top's GDS holds the partitions' layout, but its netlist instantiates ``salmon_part``, so a gate-level simulation or a flat timing run of the chip reads the partition's netlist and SPEF beside the top's.
+The partition's views have the same kinds and names with ``salmon_part`` in place of ``salmon_top``. Its GDS and netlist are those of its final database. Its LEF and Liberty are the ones the top was built on, written by ``flow/salmon_top/abstract.tcl`` with ``flow/common/timing_model.tcl``, one session a corner, on sign-off's parasitics of the partition at that corner. Its SDC comes from ``constraints/salmon_part.sdc``. The top's GDS holds the partitions' layout, but its netlist instantiates ``salmon_part``, so a gate-level simulation or a flat timing run of the chip reads the partition's netlist and SPEF beside the top's. For flat timing the two SPEFs must be joined at the partition pins: read apart, with ``read_spef -path`` for each copy, the driver of a partition output sees only the partition's part of its net and none of the top's wire, which reads hold too early and setup too fast (run 22: 0.004 pF against 0.057 pF on ``u_part2/cand_data[52]``). ``scripts/flat_spef.py`` writes the joined SPEF, and ``scripts/flat_timing.tcl`` checks that each joined net carries the top's part of its wire.
 
-The Liberty models set the source latency to 0 and carry the clock tree's insertion delay in their arcs. Their setup and hold values are timed again with the Grade 1 derates in force, because the level above cannot derate a check arc. Their delay arcs are not derated, so the chip's derates apply to them. The port budgets are left out of the models.
+The Liberty models set the source latency to 0 and carry the clock tree's insertion delay in their arcs. Their setup and hold values are timed again with the Grade 1 derates in force, because the level above cannot derate a check arc. Their delay arcs are not derated, so the chip's derates apply to them. Each output's arc is its latest path from ``core_clk``, which the timer uses for the earliest too; at the fast corner the earliest path to a partition output is up to 57 ps shorter without derates (run 22, ``wf_rd_data[49]``), so hold through the views reads that much better than flat timing. The port budgets are left out of the models.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ FLAT_BUILD ?= build/flat_timing
 FLAT_PART_PARASITICS ?=
 FLAT_TOP_PARASITICS ?=
 
-.PHONY: check-netlists scan-shift scan-shift-part scan-shift-top scan-shift-test flat-timing flat-timing-test
+.PHONY: check-netlists scan-shift scan-shift-part scan-shift-top scan-shift-test flat-timing flat-timing-test flat-timing-apart-test
 
 # netlists written from the databases
 check-netlists: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
@@ -51,7 +51,7 @@ flat-timing: $(FLAT_REPORTS)
 	grep -h '^FLAT ' $^
 	awk '/^FLAT / { if ($$4 + 0 < 0 || $$6 + 0 < 0) missed = 1 } END { exit missed }' $^
 
-$(FLAT_CORNERS:%=$(FLAT_BUILD)/stamps/%.sha): STAMP_INPUTS = scripts/flat_timing.tcl constraints/salmon_top.sdc \
+$(FLAT_CORNERS:%=$(FLAT_BUILD)/stamps/%.sha): STAMP_INPUTS = scripts/flat_timing.tcl scripts/flat_spef.py constraints/salmon_top.sdc \
   constraints/grade1.tcl $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) \
   $(if $(FLAT_PART_PARASITICS),$(FLAT_PART_PARASITICS)/$(FLAT_SPEF_$(basename $(notdir $@)))) \
   $(if $(FLAT_TOP_PARASITICS),$(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_$(basename $(notdir $@))))
@@ -59,17 +59,30 @@ $(FLAT_CORNERS:%=$(FLAT_BUILD)/stamps/%.sha): STAMP_INPUTS = scripts/flat_timing
 $(FLAT_CORNERS:%=$(FLAT_BUILD)/stamps/%.sha): $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
 $(FLAT_REPORTS): $(FLAT_BUILD)/%.txt: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(FLAT_BUILD)/stamps/%.sha
 	FLAT_CORNER=$* FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  FLAT_MERGED_SPEF=$(FLAT_BUILD)/$*_joined.spef \
 	  FLAT_PART_SPEF=$(if $(FLAT_PART_PARASITICS),$(FLAT_PART_PARASITICS)/$(FLAT_SPEF_$*)) \
 	  FLAT_TOP_SPEF=$(if $(FLAT_TOP_PARASITICS),$(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_$*)) \
 	  sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl > $@.part 2>&1
 	grep -q '^FLAT $* ' $@.part
 	mv $@.part $@
 
-# the two levels' SPEFs swapped leave the top's nets bare, and the flat timing must stop
+# the two levels' SPEFs swapped: the partition's SPEF connects no partition, and the flat timing must stop
 flat-timing-test: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
 	mkdir -p $(FLAT_BUILD)/swapped
 	! FLAT_CORNER=slow FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  FLAT_MERGED_SPEF=$(FLAT_BUILD)/swapped/joined.spef \
 	  FLAT_PART_SPEF=$(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_slow) FLAT_TOP_SPEF=$(FLAT_PART_PARASITICS)/$(FLAT_SPEF_slow) \
 	  sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl > $(FLAT_BUILD)/swapped/slow.txt 2>&1
-	grep -q 'drivers have no parasitics' $(FLAT_BUILD)/swapped/slow.txt
+	grep -q 'connects no instance of salmon_part' $(FLAT_BUILD)/swapped/slow.txt
 	! grep -q '^FLAT ' $(FLAT_BUILD)/swapped/slow.txt
+
+# the two levels' SPEFs read apart leave each partition output's driver without the top's part of its net, and
+# the boundary check must stop the flat timing
+flat-timing-apart-test: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
+	mkdir -p $(FLAT_BUILD)/apart
+	! FLAT_READ_APART=1 FLAT_CORNER=fast FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  FLAT_MERGED_SPEF=$(FLAT_BUILD)/apart/joined.spef \
+	  FLAT_PART_SPEF=$(FLAT_PART_PARASITICS)/$(FLAT_SPEF_fast) FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_fast) \
+	  sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl > $(FLAT_BUILD)/apart/fast.txt 2>&1
+	grep -q 'nets at partition pins carry less wire than the top' $(FLAT_BUILD)/apart/fast.txt
+	! grep -q '^FLAT ' $(FLAT_BUILD)/apart/fast.txt

@@ -28,22 +28,67 @@ if {[llength $copies] == 0} {
 }
 set copy_names [lmap copy $copies {get_full_name $copy}]
 
-# parasitics
+# parasitics: with both levels' SPEFs, one SPEF of the whole, in which each net across a partition's edge is one
+# net, because a partition's SPEF read under its copy with read_spef -path leaves the driver of a partition
+# output blind to the top's part of its net (scripts/flat_spef.py)
 set parasitics {}
-if {$part_spef ne ""} {
+if {$part_spef ne "" && $top_spef ne ""} {
+  set merged $::env(FLAT_MERGED_SPEF)
+  set pins [open $merged.pins w]
   foreach copy $copies {
-    read_spef -path [get_full_name $copy] $part_spef
+    foreach pin [get_pins -of_objects $copy] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 1} {
+        puts $pins "[get_full_name $pin] [get_full_name $net]"
+      }
+    }
   }
-  lappend parasitics "partition $part_spef"
-}
-if {$top_spef ne ""} {
-  read_spef $top_spef
-  lappend parasitics "top $top_spef"
+  close $pins
+  puts [exec python3 scripts/flat_spef.py $top_spef $part_spef salmon_part $merged.pins $merged]
+  if {[info exists ::env(FLAT_READ_APART)]} {
+    # the bad case of the boundary check below: each level's SPEF read on its own
+    foreach copy $copies {
+      read_spef -path [get_full_name $copy] $part_spef
+    }
+    read_spef $top_spef
+    set parasitics "partition $part_spef and top $top_spef, read apart"
+  } else {
+    read_spef $merged
+    set parasitics "partition $part_spef and top $top_spef, joined at the partition pins"
+  }
+} elseif {$part_spef ne "" || $top_spef ne ""} {
+  error "flat timing takes both levels' SPEFs or neither"
 }
 if {[llength $parasitics] == 0} {
   set parasitics "no parasitics"
-} else {
-  set parasitics [join $parasitics ", "]
+}
+
+# each net across a partition's edge loads its driver with the top's part of its wire as well as the partition's
+if {[info exists merged]} {
+  set checked 0
+  set short {}
+  set listing [open $merged.joined]
+  while {[gets $listing line] >= 0} {
+    lassign $line pin top_cap
+    sta::redirect_string_begin
+    report_net -digits 6 [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    set text [sta::redirect_string_end]
+    if {![regexp {Wire capacitance: ([-0-9.eE]+)} $text -> wire]} {
+      error "cannot read the wire capacitance of the net at $pin"
+    }
+    if {$wire < 0.99 * $top_cap} {
+      lappend short "$pin $wire pF against the top's $top_cap pF"
+    }
+    incr checked
+  }
+  close $listing
+  if {$checked == 0} {
+    error "no net joined at a partition pin"
+  }
+  if {[llength $short] > 0} {
+    error "[llength $short] of $checked nets at partition pins carry less wire than the top's part, first [lindex $short 0]"
+  }
+  puts "boundary: $checked nets at partition pins carry the top's part of their wire"
 }
 
 # a routed top has its clock tree, so the clocks are propagated
