@@ -33,6 +33,77 @@ proc open_changes {} {
   return $before
 }
 
+# Sign-off holds every register clock pin to 150 ps of slew at the typical corner, and this stage times the
+# slow and fast corners only. A buffer's output slew is 1.54 times as long at the slow corner as at the
+# typical one (sg13g2_buf_8, 0.162 against 0.105 ns into 0.19 pF), a wire's degradation only about 1.12
+# times (the slow corner's capacitance), so 0.16 ns at the slow corner stands for at most 143 ps at the
+# typical one. A leaf with a clock pin above it gets a buf_8 at the centroid of those pins when they lie more
+# than 100 um from its driver, and otherwise its driver one size up.
+set clock_slew_slow 0.16
+proc clock_pins_over {limit} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+
+proc mend_clock_slew {limit prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach pin [clock_pins_over $limit] {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set resized 0
+  set inserted 0
+  dict for {name pins} $leaves {
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      utl::warn FLW 95 "$name: [llength $pins] clock pins over [format %.0f [expr {$limit * 1e3}]] ps, no cell drives it"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set driver_box [[sta::sta_to_db_inst $cell] getBBox]
+    set far 0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]] getBBox]
+      if {abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin]) > 100 * $dbu} {
+        set far 1
+      }
+    }
+    set larger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+      sg13g2_buf_8 sg13g2_buf_16]
+    set ruled [expr {[[sta::sta_to_db_net [get_nets $name]] getNonDefaultRule] ne "NULL"}]
+    if {($ruled || !$far) && [dict exists $larger $master]} {
+      replace_cell $cell [dict get $larger $master]
+      utl::info FLW 93 "$name: [llength $pins] clock pins over [format %.0f [expr {$limit * 1e3}]] ps, [get_full_name $cell] $master to [dict get $larger $master]"
+      incr resized
+      continue
+    }
+    if {$ruled} {
+      utl::warn FLW 95 "$name: [llength $pins] clock pins over [format %.0f [expr {$limit * 1e3}]] ps on a trunk or edge net whose driver $master is the largest"
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]] getBBox]
+      incr sx [$box xMin]
+      incr sy [$box yMin]
+    }
+    set n [llength $pins]
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -buffer_name ${prefix}_$inserted \
+      -location [list [expr {$sx / $n / double($dbu)}] [expr {$sy / $n / double($dbu)}]]
+    utl::info FLW 93 "$name: $n clock pins over [format %.0f [expr {$limit * 1e3}]] ps, a buf_8 at their centroid"
+    incr inserted
+  }
+  return [expr {$resized + $inserted}]
+}
+
 # the finishing stage's repairs add wire buffers on the resizer's estimates, and some of them drive long
 # wires into SRAM inputs (0.93 ns against 0.6 extracted); every pin within 20% of a limit on these extracted
 # wires gets a buffer beside its driver, and nothing else is repaired, so the estimates have no say
@@ -109,6 +180,7 @@ proc buffer_far_clock_sinks {reach prefix} {
   utl::info FLW 88 "$leaves clock leaves split, $count buffers"
 }
 buffer_far_clock_sinks 500.0 eco_clock
+mend_clock_slew $::clock_slew_slow eco_clock_slew
 
 # setup once more on the finished routes, by sizing and pin swaps alone, so that every net keeps its wires and
 # its extracted parasitics; the finishing stage's reroute of its repairs and the trunks moved setup by up to
@@ -223,12 +295,15 @@ while {$closing < 2} {
   report_check_types -max_slew -max_capacitance -violators
   set limits [regexp -all -line {\(VIOLATED\)} [utl::teeStringEnd]]
   set hold [sta::worst_slack -min]
-  utl::info FLW 91 [format "closing round %d: %d pins over a limit, hold %.3f ns" $closing $limits $hold]
-  if {$limits == 0 && $hold >= 0.02} {
+  set slews [llength [clock_pins_over $::clock_slew_slow]]
+  utl::info FLW 91 [format "closing round %d: %d pins over a limit, %d clock pins over %.0f ps, hold %.3f ns" \
+    $closing $limits $slews [expr {$::clock_slew_slow * 1e3}] $hold]
+  if {$limits == 0 && $slews == 0 && $hold >= 0.02} {
     break
   }
   set before [open_changes]
   buffer_near_limits eco_closing_${closing} salmon_part
+  mend_clock_slew $::clock_slew_slow eco_clock_slew_${closing}
   delay_hold_endpoints 0.05 eco_hold_${closing}
   route_changes $before $::env(TOP_BUILD)/11_route_drc.rpt
   write_final $fill_cells
