@@ -93,21 +93,6 @@ foreach inst $srams {
   }
   $clock_pin connect $best
   utl::info FLW 51 [format "%s clocked from %s, %.1f um from its driver" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
-
-  # The SRAM's clock gate already carries the macro's own metal (ANTENNAMAXAREACAR 21 on Metal2 in its LEF), and
-  # with the leaf's wire the strict antenna check of the top's GDS found it at a cumulative ratio of 237 against
-  # 200 from Metal4 on (u_cand_list, run 22). A diode just outside the halo at the pin protects it.
-  set dbu [$block getDbUnitsPerMicron]
-  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] [$inst getName]_clock_diode]
-  set outline [$inst getBBox]
-  if {$pin_y > ([$outline yMin] + [$outline yMax]) / 2} {
-    set diode_y [expr {[$outline yMax] + int($halo * $dbu)}]
-  } else {
-    set diode_y [expr {[$outline yMin] - int($halo * $dbu) - [[$diode getMaster] getHeight]}]
-  }
-  $diode setLocation $pin_x $diode_y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $best
 }
 
 # A buffer beside the port's pin drives the tree, so that the port's net stays short. The pin stands alone on
@@ -116,13 +101,6 @@ set port_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set dbu [$block getDbUnitsPerMicron]
 insert_buffer -net core_clk -buffer_cell sg13g2_buf_8 -buffer_name port_clock_buffer \
   -location [list [expr {[$port_pin xMin] / double($dbu)}] [expr {[$port_pin yMin] / double($dbu) - 8.0}]]
-
-# The partition's abstract carries no antenna values, so the top's wire to the pin reaches the port buffer's
-# gate unseen, and the top puts no diode on its clock net to the pin: a diode beside the buffer protects it.
-set port_diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] port_clock_diode]
-$port_diode setLocation [expr {[$port_pin xMin] + 4 * $dbu}] [expr {[$port_pin yMin] - 8 * $dbu}]
-$port_diode setPlacementStatus PLACED
-[$port_diode findITerm A] connect [[$block findBTerm core_clk] getNet]
 
 # clock nets, from the port through buffers and clock gates
 proc clock_nets {} {

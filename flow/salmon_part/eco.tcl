@@ -39,6 +39,14 @@ repair_design -slew_margin 20 -cap_margin 20
 
 buffer_far_sram_pins $sram output eco_sram_out 150.0 [expr {$halo + 4.0}]
 
+# An SRAM input's gate carries the macro's own metal (its LEF gives ANTENNAMAXAREACAR up to 21 on Metal2), and a
+# long net into it takes the flow's diode wherever the router joins it, which may be on Metal5 only. The strict
+# antenna check of the top's GDS found a gate of u_cand_list above its A_CLK and A_MEN pins at a cumulative ratio
+# of 237 against 200 through Metal4 (run 22); of the nets there only A_MEN's and A_ADDR[1]'s reach Metal4, 676
+# and 696 um long from wire buffers 400 um away. Each SRAM input driven from beyond 150 um gets a buffer beside
+# its pin, so that the long wire ends on a standard cell's gate.
+buffer_far_sram_pins $sram input eco_sram_in 150.0 [expr {$halo + 4.0}]
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {

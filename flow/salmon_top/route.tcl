@@ -17,7 +17,7 @@ set dbu [$block getDbUnitsPerMicron]
 # each partition input and beside each gate that a partition output drives. A partition's clock pin is the
 # exception: its net is a trunk from a buffer beside the pin, on Metal4 and Metal5 and joined to the buffer
 # from the first of them on, and a diode there stood in the next row, where the held net crossed the pin of
-# the cell between them. The partition protects that pin's gate with a diode of its own beside its port buffer.
+# the cell between them.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set row_height [$diode getHeight]
 set diodes 0
