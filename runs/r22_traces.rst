@@ -26,13 +26,25 @@ bar on clock-pin slew.
 Strict antenna markers
 ----------------------
 
-``scripts/antenna_strict.sh`` on the top's GDS gave run 21's 8 markers. All lie in the cell ``salmon_part``, on
-two gate shapes at (896.78, 438.7) to (896.91, 441.3) um, in every copy. The instance there is
-``u_cand_list.u_macro`` (``RM_IHPSG13_1P_256x64_c2_bm_bist``), just above its ``A_CLK`` pin at x 897.12 um: the
-SRAM's own clock gate. Its cumulative ratio is 64.4 through Metal2 (the macro's own metal; its LEF gives
-``ANTENNAMAXAREACAR 21.09`` on Metal2 for ``A_CLK``) and 236.7 through Metal4, against 200 (``Ant_b``). The pin's
-net ``clknet_leaf_118_core_clk_regs`` has no diode; the flow's own antenna check, which reads the LEF's values,
-passes it. The diode taken off the nets to the partitions' clock pins was not the cause.
+``scripts/antenna_strict.sh`` on the top's GDS gave run 21's 8 markers, and on the partition's own GDS the same
+8: all lie in the cell ``salmon_part``, on two gate shapes at (896.78, 438.7) to (896.91, 441.3) um, so every copy
+has them. The instance there is ``u_cand_list.u_macro`` (``RM_IHPSG13_1P_256x64_c2_bm_bist``), just above its
+``A_BIST_MEN``, ``A_CLK`` and ``A_MEN`` pins (x 896.10, 897.12, 897.63 um). The gate's cumulative ratio is 63 through
+Metal2, 103 through Metal3 and 236.7 through Metal4, against 200 (``Ant_b``), with 134 from Metal4 alone and
+nothing from Metal5. The nets at those pins, as routed:
+
+::
+
+   A_CLK      clknet_leaf_118_core_clk_regs   Metal2 33.9 um, Metal3 78.7 um
+   A_MEN      net10231 from wire10238, 400 um away   Metal2 22.0, Metal3 18.6, Metal4 255.8, Metal5 379.7 um
+   A_ADDR[1]  net10234 from wire10241, 410 um away   Metal2 8.0, Metal3 0.7, Metal4 208.3, Metal5 479.0 um
+   A_BIST_*   tie nets                         Metal2 only, 13 um
+
+Only ``A_MEN``'s and ``A_ADDR[1]``'s nets reach Metal4, so the gate is on one of them, and its Metal5 counting
+nothing means that the flow's diode on the net is reached through Metal5 only. The flow's own antenna check,
+which reads the LEF's ``ANTENNAMAXAREACAR`` (up to 21 on Metal2 for these pins), passes both. 35 of the
+partition's SRAM inputs are driven from beyond 150 um. The diode taken off the nets to the partitions' clock
+pins was not the cause.
 
 Flat timing at the fast corner
 ------------------------------
@@ -73,6 +85,10 @@ Trials on copies of this build
 
 * P3: the partition from its tree stage with a diode beside its ``core_clk`` port buffer (8 threads): routed and
   finished with no antenna violation in the flow's check. Superseded by P4.
+* P4: the same with a diode also just outside the halo at each SRAM's ``A_CLK`` pin (commit ``86a1d47``): the
+  strict check of its GDS still found the same 8 markers, with the same ratios. The diodes were taken out again
+  and the partition's ECO stage buffers each SRAM input driven from beyond 150 um beside its pin instead
+  (commit ``982d332``), as the top's ECO stage already did.
 * E4: the top's ECO stage on this build's ``10_final`` with the clock-pin slew bar and a hold margin of 0.25 ns
   on paths through partition outputs (6 threads). The bar found the one pin (``FLW-0093``: a ``sg13g2_buf_8`` at
   its place), the margin put 429 delay cells in, and the stage ended with no router violation and, in its own
