@@ -248,3 +248,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      -
      -
      - ``r21_clean_signoff.rst``
+   * - 22
+     - rebuild of ``18f45bc`` (run 21's flow), stopped in the top's sign-off; traces of run 21's three misses
+     - ``make -j 2 signoff`` from a clean checkout, to the top's GDS and both levels' sign-off parasitics
+     - partition +0.954 (sign-off); flat slow +0.058 with the SPEFs joined
+     - 0
+     - partition +0.077 (sign-off); flat fast +0.077, out of the partitions +0.105 with the SPEFs joined
+     - top clock pin 150.9 ps at typical, 197.5 ps at slow
+     - strict antenna deck: 8 markers, all on one gate of ``u_cand_list`` in each partition copy
+     -
+     -
+     - ``r22_traces.rst``

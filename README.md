@@ -71,7 +71,7 @@ Required tools, as installed on the project's machines: `signoff` (the project's
 | `make top-keepout-final` | keep-out check of the routed top database and its GDS |
 | `make top-antenna`, `make top-antenna-test` | antenna check of the top's whole GDS with the kit's deck made strict about diodes, and its bad case |
 | `make scan-shift`, `make scan-shift-test` | scan shift through every chain of netlists written from the databases named by `CHECK_PART_DB` and `CHECK_TOP_DB`, and its bad case |
-| `make flat-timing`, `make flat-timing-test` | flat timing of the top with the partition's netlist in each instance, at the slow and fast corners, with the SPEF of each level's sign-off run and the top's port references; fails on negative slack, and its bad case (swapped SPEF) |
+| `make flat-timing`, `make flat-timing-test`, `make flat-timing-apart-test` | flat timing of the top with the partition's netlist in each instance, at the slow and fast corners, with the SPEFs of both levels' sign-off runs joined at the partition pins (`scripts/flat_spef.py`) and the top's port references; fails on negative slack or on a net at a partition pin that carries less wire than the top's part of it; its bad cases: the two SPEFs swapped, and the two read apart |
 | `make pictures`, `make pictures-routed` | layout pictures in `runs/` |
 | `make ci` | what CI runs (`.ci/run`), about 20 minutes |
 
