@@ -259,3 +259,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      -
      -
      - ``r22_traces.rst``
+   * - 23
+     - partition buffers far SRAM inputs; top ECO clock-pin slew bar; flat timing with joined SPEFs
+     - ``make -j 2 signoff`` from a clean checkout of ``982d332``
+     - partition +0.954, top +0.113 (sign-off)
+     - 0
+     - partition +0.078, top +0.079 (sign-off); flat fast +0.078
+     - top clock-pin slew 51.0 ps
+     - top routing and LVS: 1 Metal2 short; trunk report 0 at both levels; strict antenna deck 0 markers
+     -
+     -
+     - ``r23_clean_signoff.rst``

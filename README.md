@@ -8,31 +8,31 @@ Salmon-EDU is the multi-pulse echo detector of an automotive APD lidar receiver.
 
 Release 1.3 is the state of this repository at the commit that records run 18. Run 18 is one `make -j 2 signoff` from a clean checkout of commit `0a3bc17` with `build/` linked to an empty folder, from 14:53 to 19:52 on 2026-12-21 (`runs/r18_release_signoff.rst`). Its verdicts: `salmon_part` SIGNOFF PASS (28 checks passed), `salmon_top` SIGNOFF PASS (29 checks passed). Flat timing, scan shift through every chain, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass on that build, and the views were built. The antenna check of the top's whole GDS with the strict deck (`make top-antenna`, added after `0a3bc17`) was run on run 18's GDS with its make target's command and passes. **The design is not signed off:** the trunk report, an item of the requirements, fails at both levels (stretches of trunk wire on Metal2 and Metal3 away from their pins), and `make signoff` exits with an error for it. `signoff run --release` was not run, because that item is open at both levels. The commits after `0a3bc17` up to the release commit add the strict antenna check and change the documents and run records.
 
-After release 1.3 both levels route the clock trunks first and alone on Metal4 and Metal5 and hold them while the rest is routed, the partition's `core_clk` pin stands alone on Metal4, and the strict antenna check takes absolute paths (runs 20 and 21). Run 21 is one `make -j 2 signoff` from a clean checkout of `8385918` (`runs/r21_clean_signoff.rst`): `salmon_part` SIGNOFF PASS (28 checks, setup +0.954 ns, hold +0.077 ns), and the trunk report passes at both levels (200 and 221 trunk nets, no violation). `salmon_top` fails sign-off on one clock-pin slew (150.9 ps against 150 ps; setup +0.058 ns, hold +0.095 ns), flat timing misses hold by 0.026 ns at the fast corner, and the strict antenna check finds 8 markers in the top's GDS; these are in `signoff/pending` and not yet traced. No release has been cut from this flow, and the table below still gives run 18's figures.
+After release 1.3 both levels route the clock trunks first and alone on Metal4 and Metal5 and hold them while the rest is routed, the partition's `core_clk` pin stands alone on Metal4, and the strict antenna check takes absolute paths (runs 20 and 21). Run 22 traced run 21's three misses (`runs/r22_traces.rst`): the clock-pin slew was one pin of a split leaf, which the top's ECO stage now holds to 0.16 ns at the slow corner; the antenna markers were a gate of the partition's `u_cand_list` SRAM at the end of a 676 um net, and the partition now buffers each SRAM input driven from beyond 150 um beside its pin; and the flat-timing miss came from the check itself, which read the two levels' SPEFs apart and so never loaded a partition output's driver with the top's wire; it now joins them at the partition pins. Run 23 is one `make -j 2 signoff` from a clean checkout of `982d332`, 2 h 7 min (`runs/r23_clean_signoff.rst`): `salmon_part` SIGNOFF PASS (28 checks), and every own check passes, the trunk report at both levels, flat timing at both corners and the strict antenna check of the top's whole GDS included. **`salmon_top` fails sign-off on one Metal2 short** (routing and LVS) between a clock trunk and a neighbouring net, made when the ECO stage's antenna diode on the trunk stood under that net's kept wire. The ECO stage now unroutes every net over a held trunk before the router's next pass (`unroute_over_held`); that change has been tried on run 23's `10_final` (run 24) but not in a clean run, so **the design is not signed off and release 1.4 is not cut.** The rows are in `signoff/pending`.
 
 Earlier releases: release 1.2 (run 15, commit `4aa48f7`) passed sign-off at both levels with the same open trunk item; release 1.1 (run 14, commit `2b36e31`) missed the clock-pin slew at the top, and release 1.0 (run 12, commit `3be52db`) the top's setup and slew limits. Run 17 rebuilt both levels with the partition's trunk rule also wide on Metal2 and Metal3 and missed three items at the top, which the ECO stage of commits `ae956fa` and `e362ec1` mends; run 18 is the first clean run with that stage.
 
 ## Targets and results
 
-Figures come from run 18 ([runs/index.rst](runs/index.rst)). Sign-off figures come from `signoff run` on each level's final layout with its own extraction, at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (minimum RC) for hold, with the Grade 1 derates (late cells 1.1235, early 0.95, nets 1.05 and 0.95) and 0.25 ns setup uncertainty. The partition's final DEF is the same as run 17's, byte for byte, and the top's final DEF the same as that of trial E1 of run 17.
+Figures come from run 23, the last clean run ([runs/index.rst](runs/index.rst)), where the top is not signed off; release 1.3's are in `runs/r18_release_signoff.rst`. Sign-off figures come from `signoff run` on each level's final layout with its own extraction, at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (minimum RC) for hold, with the Grade 1 derates (late cells 1.1235, early 0.95, nets 1.05 and 0.95) and 0.25 ns setup uncertainty. 
 
-| target | requirement | measured in run 18 |
+| target | requirement | measured in run 23 |
 |---|---|---|
-| core clock | 118 MHz (8.474 ns), setup met at every corner | partition +0.793 ns; top +0.094 ns |
-| hold | met at every corner and mode | partition +0.085 ns; top +0.083 ns |
+| core clock | 118 MHz (8.474 ns), setup met at every corner | partition +0.954 ns; top +0.113 ns |
+| hold | met at every corner and mode | partition +0.078 ns; top +0.079 ns |
 | throughput | 16 samples per cycle (4 per partition) | 4.0 per partition, 16 at the top (benches, `test=workload`) |
 | detection latency | at most 11 cycles | 11 cycles at most (partition bench, `test=latency`) |
 | partition outline | 52% start utilization near 3:2, die at most 1,150,000 um2 | core 1285.92 x 858.06 um fixed at RTL freeze, die 1,149,471 um2; 27,060 placed cells |
 | top outline | die at most 6,760,000 um2 | 5394.24 x 1253.06 um (6,759,306 um2); 16,799 placed cells besides the partitions |
 | northeast keep-out | side one fifth of the block height, empty below TopMetal1 | 250.615 um square on the 5 nm grid, nothing below TopMetal1 in the routed database and the GDS |
-| DRC, LVS, antennas | clean | both levels clean in sign-off; the strict antenna check of the top's whole GDS, partitions included, finds no marker |
-| static IR drop | 1.5% a level | partition 0.070%; top 0.125% |
-| slew, capacitance, fanout | the libraries' limits | both clean; worst clock-pin slew at the typical corner 94.0 ps (limit 150 ps) |
-| power | | partition 33.52 mW on the workload; whole block 153.4 mW |
-| clock trunks on Metal4/Metal5, double width and spacing | every net above the leaves and every net to a partition's clock pin, no violator | **partition: 12 stretches below Metal4 on 7 of 238 trunks; top: 61 stretches on 38 of 216 trunks; every trunk carries its rule** |
+| DRC, LVS, antennas | clean | partition clean in sign-off; **top: DRC clean, one Metal2 short in routing and LVS**; the strict antenna check of the top's whole GDS, partitions included, finds no marker |
+| static IR drop | 1.5% a level | top 0.112% (partition in its sign-off, passed) |
+| slew, capacitance, fanout | the libraries' limits | both clean; worst clock-pin slew at the typical corner 51.0 ps (limit 150 ps) |
+| power | | partition 33.06 mW; whole block 151.58 mW |
+| clock trunks on Metal4/Metal5, double width and spacing | every net above the leaves and every net to a partition's clock pin, no violator | partition: 200 trunk nets, 0 violations; top: 222 trunk nets, 0 violations |
 | scan | every chain shifts on the final netlists | partition 701, 701, 701, 698; top 2804, 2804, 2804, 2792, 660, 660, 658, 91: all pass |
 | four-state reset | no control output unknown after reset | passes |
-| flat timing across the hierarchy | met | slow setup +0.094 ns, hold +0.167 ns; fast setup +2.505 ns, hold +0.030 ns; into the partitions setup +1.107 ns, hold +0.230 ns |
+| flat timing across the hierarchy | met | SPEFs joined at the partition pins: slow setup +0.113 ns, hold +0.140 ns; fast setup +2.510 ns, hold +0.078 ns; out of the partitions fast hold +0.103 ns, slow setup +1.281 ns |
 | mutants | 85% and 70% | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20 |
 
 ## Layout of the repository
@@ -66,7 +66,7 @@ Required tools, as installed on the project's machines: `signoff` (the project's
 | `make top-grid`, `make top-grid-test` | every supply shape and pin of the top's grid on the 5 nm manufacturing grid, and its bad case |
 | `make part-final`, `make top-gds` | one level to GDS (partition stages `-cts`, `-global-route`, `-route`, ECO and `-final`; top stages `-cts`, `-route`, `-droute`, `-reroute`, `-finish`, `-eco`, `-gds`) |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF (the top's with the keep-out cut out of its obstructions), Liberty (slow, typical, fast, derated, one session a corner), netlist, sign-off's SPEF at the slow and fast corners, SDC of each mode |
-| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, antenna, four-state and scan-shift checks with their bad cases, flat timing and the views; fails unless both levels pass and every check passes (run 15, beside other work: 2 h 14 min; run 18, without the antenna check and beside CI and that check run by hand: 4 h 59 min, 1 h 28 min of it in one DRC deck of the top) |
+| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, antenna, four-state and scan-shift checks with their bad cases, flat timing and the views; fails unless both levels pass and every check passes (run 23: 2 h 7 min; run 15, beside other work: 2 h 14 min; run 18, without the antenna check and beside CI and that check run by hand: 4 h 59 min, 1 h 28 min of it in one DRC deck of the top) |
 | `make part-trunk`, `make top-trunk`, `make part-trunk-test` | trunk report of each routed level, and its bad case |
 | `make top-keepout-final` | keep-out check of the routed top database and its GDS |
 | `make top-antenna`, `make top-antenna-test` | antenna check of the top's whole GDS with the kit's deck made strict about diodes, and its bad case |
@@ -89,6 +89,8 @@ The partition's own sign-off reads its antennas in full, but at the top the part
 
 Open (run records 10, 15 to 18, 20 and 21; the rows are in `signoff/pending`):
 
-- Run 21, the first clean run with the trunks-first procedure at both levels, passes the trunk report at both levels and the partition's sign-off, but the top misses one clock-pin slew by 0.9 ps, flat timing misses hold by 0.026 ns at the fast corner, and the strict antenna check finds 8 markers in the top's GDS (`runs/r21_clean_signoff.rst`). None of the three is traced yet, so release 1.4 is not cut.
+- Run 23, the last clean run, passes the partition's sign-off and every own check, but the top's sign-off fails routing and LVS on one Metal2 short between `clknet_4_1_0_core_clk_regs` and `net10476`, left by the ECO stage's antenna round (`runs/r23_clean_signoff.rst`). The ECO stage's new `unroute_over_held` is the fix; it is tried on run 23's `10_final` only (run 24), so release 1.4 waits for a clean run with it.
+- The partition's views give each output its latest path from `core_clk` for the earliest too, up to 57 ps late at the fast corner (run 22); the top's hold margin of 0.1 ns covers it and flat timing checks it, but the views alone read hold that much better than flat timing.
+- Flat timing before run 23 read the two levels' SPEFs apart, so its figures in runs 12 to 21 (release 1.3's among them) left the top's wire off every partition output: too early for hold, and too fast for setup out of the partitions (1.437 ns read against 0.653 ns joined on run 22's build).
 
 Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (runs 18 and 19). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20, and the draws of `--seed 1`, `2` and `3` leave three, four and four (`runs/r19_bench_mutants.rst`, with the argument for each). Among them are the release stage's reset term and its `test_mode` arm. The partition's `reset` run now holds the core reset from time zero with no falling edge and the new `test_mode` run sets `test_mode` through a reset, and both catch these mutants from some power-up states, but the mutant runs start every register at all ones, where the channel's `busy_q` opens the gate on the first edge, so no bench can kill them there. The other survivors rest on reading the RTL, not on a proof. The top run `reg_reset_slow_access` now reaches its case: a read cut by a short register-port reset is held in the core by a core reset until after the front end has restarted, and a following write must wait for it.
