@@ -335,3 +335,92 @@ proc layer_rule {names} {
 proc release_trunks {} {
   release_held
 }
+
+# A cell that a repair adds after routing (an antenna diode, a buffer) can stand under the stored wire of a net
+# that nothing changed, and the trunk routed alone to that cell's pin then lands on that wire: in run 23 the
+# top's ECO put a diode on clknet_4_1_0_core_clk_regs under the Metal2 wire of net10476, and the held trunk's via
+# stack shorted it while the router, which sees a held trunk as obstructions, reported nothing. So every other
+# net with a shape over a held trunk's shape, or closer to it than spacing on the same layer, loses its wire and
+# is routed again by the next pass, along its stored guides.
+proc unroute_over_held {spacing} {
+  global held
+  if {![info exists held] || [dict size $held] == 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round($spacing * $dbu)}]
+  set tile [expr {5 * $dbu}]
+  set tiles {}
+  dict for {name entry} $held {
+    foreach obstruction [lindex $entry 1] {
+      set box [$obstruction getBBox]
+      set layer [[$box getTechLayer] getName]
+      set x0 [expr {[$box xMin] - $gap}]
+      set y0 [expr {[$box yMin] - $gap}]
+      set x1 [expr {[$box xMax] + $gap}]
+      set y1 [expr {[$box yMax] + $gap}]
+      for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+        for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+          dict lappend tiles $layer,$tx,$ty [list $x0 $y0 $x1 $y1 $name]
+        }
+      }
+    }
+  }
+  set crossing {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $held [$net getName]]} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    set hit ""
+    while {$hit eq "" && [$paths getNextPath $path]} {
+      while {$hit eq "" && [$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set boxes {}
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set point [$path_shape cget -point]
+          foreach box [$via getBoxes] {
+            lappend boxes [list [[$box getTechLayer] getName] [expr {[$point x] + [$box xMin]}] \
+              [expr {[$point y] + [$box yMin]}] [expr {[$point x] + [$box xMax]}] [expr {[$point y] + [$box yMax]}]]
+          }
+        } else {
+          lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        foreach item $boxes {
+          lassign $item layer x0 y0 x1 y1
+          for {set tx [expr {$x0 / $tile}]} {$hit eq "" && $tx <= $x1 / $tile} {incr tx} {
+            for {set ty [expr {$y0 / $tile}]} {$hit eq "" && $ty <= $y1 / $tile} {incr ty} {
+              if {![dict exists $tiles $layer,$tx,$ty]} {
+                continue
+              }
+              foreach other [dict get $tiles $layer,$tx,$ty] {
+                lassign $other ox0 oy0 ox1 oy1 trunk
+                if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                  set hit "$trunk on $layer at [format {%.3f %.3f} [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]"
+                  break
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit ne ""} {
+      utl::info FLW 108 "[$net getName] lies over the held $hit, routed again"
+      lappend crossing $net
+    }
+  }
+  foreach net $crossing {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 109 "[llength $crossing] nets over held trunks lose their wires"
+  return [llength $crossing]
+}
