@@ -255,7 +255,6 @@ proc route_changes {before drc} {
   }
   utl::info FLW 83 "[dict size $nets] nets routed again"
   route_trunks [file rootname $drc]_trunks.rpt
-  unroute_over_held 0.21
   detailed_route -output_drc $drc -verbose 1
   release_trunks
   set round 0
@@ -264,7 +263,6 @@ proc route_changes {before drc} {
     repair_antennas sg13g2_antennanp -iterations 1 -diode_only
     unroute_changed_trunks $pins
     route_trunks [file rootname $drc]_trunks.rpt
-    unroute_over_held 0.21
     detailed_route -output_drc $drc -verbose 1
     release_trunks
     incr round
