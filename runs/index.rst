@@ -270,3 +270,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      -
      -
      - ``r23_clean_signoff.rst``
+   * - 24
+     - trial: top ECO stage on run 23's ``10_final`` with ``unroute_over_held``
+     - ``11_final`` and GDS; ``signoff run --only parasitics,routing,lvs,slack,clocks,electrical``
+     - top +0.085 (sign-off)
+     - 0
+     - top +0.080 (sign-off)
+     -
+     - routing and LVS: the same Metal2 short; procedure taken out again
+     -
+     -
+     - ``r23_clean_signoff.rst``

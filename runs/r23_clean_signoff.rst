@@ -90,8 +90,24 @@ which the stage had not changed. The trunk routed alone to that diode landed its
 obstructions, the trunk was invisible to the router's own check, which reported 0 violations, and sign-off's
 extraction found the short.
 
-The cause is the procedure, not the one net: a cell that a repair adds after routing can stand under a net that
-keeps its wire. ``flow/common/trunk_route.tcl`` now has ``unroute_over_held``, which the ECO stage calls after
-each routing of trunks alone: every other net with a shape over a held trunk's shape, or within 0.21 um on the
-same layer, loses its wire and is routed again along its stored guides. Its trial on this run's ``10_final`` is in
-the run table (run 24).
+Run 24: trial of a fix
+----------------------
+
+``unroute_over_held`` (a procedure in ``flow/common/trunk_route.tcl``, commit ``6c9b600``) made every other net
+with a shape over a held trunk's shape, or within 0.21 um of it on the same layer, lose its wire after each
+routing of trunks alone, so that the router's next pass would route it again along its stored guides. The ECO
+stage ran with it on a copy of this run's ``10_final`` (8 threads, 18:59 to 19:39): it took the wires of 30 nets
+after the first trunk routing and of 20 after the antenna round, ``net10476`` among them
+(``FLW-0108 net10476 lies over the held clknet_4_1_0_core_clk_regs on Metal2 at 98.780 1119.200``), and ended with
+slow setup +0.085 ns and fast hold +0.080 ns in the flow's timing. ``signoff run --only
+parasitics,routing,lvs,slack,clocks,electrical`` on its GDS passed slack, clocks and electrical and failed routing
+and LVS on the same short at the same place, with a Metal2 spacing finding beside it.
+
+The diode ``ANTENNA_218`` (98.40 to 99.84 um, 1118.88 to 1122.66 um) stands in the middle of ``net10476``'s own
+pins: its driver ``fanout10481`` (X pin up to y 1118.33 um, just below the diode) and the ``SCE`` pins of
+``u_reg_bridge.hold_wdata_q[22]`` (x 100.0 um, y 1117.0 um) and ``u_reg_bridge.access_wdata[17]`` (y 1127.9 um,
+above it). Rerouted, ``net10476`` still has to cross the diode's column on Metal2, where the held trunk's via
+stack to the diode pin now stands, and the router, which sees that stack as obstructions, accepted the crossing.
+The cause is where the antenna repair put the diode, not the kept wire, so the procedure was taken out again
+(commit ``e093e1e``). Not tried: placing the ECO's diodes on trunks with the clock cells' padding and away from
+other nets' pins, or giving the antenna round on a trunk a wire change instead of a diode.

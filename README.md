@@ -8,7 +8,7 @@ Salmon-EDU is the multi-pulse echo detector of an automotive APD lidar receiver.
 
 Release 1.3 is the state of this repository at the commit that records run 18. Run 18 is one `make -j 2 signoff` from a clean checkout of commit `0a3bc17` with `build/` linked to an empty folder, from 14:53 to 19:52 on 2026-12-21 (`runs/r18_release_signoff.rst`). Its verdicts: `salmon_part` SIGNOFF PASS (28 checks passed), `salmon_top` SIGNOFF PASS (29 checks passed). Flat timing, scan shift through every chain, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass on that build, and the views were built. The antenna check of the top's whole GDS with the strict deck (`make top-antenna`, added after `0a3bc17`) was run on run 18's GDS with its make target's command and passes. **The design is not signed off:** the trunk report, an item of the requirements, fails at both levels (stretches of trunk wire on Metal2 and Metal3 away from their pins), and `make signoff` exits with an error for it. `signoff run --release` was not run, because that item is open at both levels. The commits after `0a3bc17` up to the release commit add the strict antenna check and change the documents and run records.
 
-After release 1.3 both levels route the clock trunks first and alone on Metal4 and Metal5 and hold them while the rest is routed, the partition's `core_clk` pin stands alone on Metal4, and the strict antenna check takes absolute paths (runs 20 and 21). Run 22 traced run 21's three misses (`runs/r22_traces.rst`): the clock-pin slew was one pin of a split leaf, which the top's ECO stage now holds to 0.16 ns at the slow corner; the antenna markers were a gate of the partition's `u_cand_list` SRAM at the end of a 676 um net, and the partition now buffers each SRAM input driven from beyond 150 um beside its pin; and the flat-timing miss came from the check itself, which read the two levels' SPEFs apart and so never loaded a partition output's driver with the top's wire; it now joins them at the partition pins. Run 23 is one `make -j 2 signoff` from a clean checkout of `982d332`, 2 h 7 min (`runs/r23_clean_signoff.rst`): `salmon_part` SIGNOFF PASS (28 checks), and every own check passes, the trunk report at both levels, flat timing at both corners and the strict antenna check of the top's whole GDS included. **`salmon_top` fails sign-off on one Metal2 short** (routing and LVS) between a clock trunk and a neighbouring net, made when the ECO stage's antenna diode on the trunk stood under that net's kept wire. The ECO stage now unroutes every net over a held trunk before the router's next pass (`unroute_over_held`); that change has been tried on run 23's `10_final` (run 24) but not in a clean run, so **the design is not signed off and release 1.4 is not cut.** The rows are in `signoff/pending`.
+After release 1.3 both levels route the clock trunks first and alone on Metal4 and Metal5 and hold them while the rest is routed, the partition's `core_clk` pin stands alone on Metal4, and the strict antenna check takes absolute paths (runs 20 and 21). Run 22 traced run 21's three misses (`runs/r22_traces.rst`): the clock-pin slew was one pin of a split leaf, which the top's ECO stage now holds to 0.16 ns at the slow corner; the antenna markers were a gate of the partition's `u_cand_list` SRAM at the end of a 676 um net, and the partition now buffers each SRAM input driven from beyond 150 um beside its pin; and the flat-timing miss came from the check itself, which read the two levels' SPEFs apart and so never loaded a partition output's driver with the top's wire; it now joins them at the partition pins. Run 23 is one `make -j 2 signoff` from a clean checkout of `982d332`, 2 h 7 min (`runs/r23_clean_signoff.rst`): `salmon_part` SIGNOFF PASS (28 checks), and every own check passes, the trunk report at both levels, flat timing at both corners and the strict antenna check of the top's whole GDS included. **`salmon_top` fails sign-off on one Metal2 short** (routing and LVS) between a clock trunk and a neighbouring net, made when the ECO stage's antenna diode on the trunk stood under that net's kept wire. The ECO stage's antenna repair put that diode among the other net's pins; rerouting that net alone (trial run 24) left the same short, so the fix is still open. **The design is not signed off and release 1.4 is not cut.** The rows are in `signoff/pending`.
 
 Earlier releases: release 1.2 (run 15, commit `4aa48f7`) passed sign-off at both levels with the same open trunk item; release 1.1 (run 14, commit `2b36e31`) missed the clock-pin slew at the top, and release 1.0 (run 12, commit `3be52db`) the top's setup and slew limits. Run 17 rebuilt both levels with the partition's trunk rule also wide on Metal2 and Metal3 and missed three items at the top, which the ECO stage of commits `ae956fa` and `e362ec1` mends; run 18 is the first clean run with that stage.
 
@@ -89,7 +89,7 @@ The partition's own sign-off reads its antennas in full, but at the top the part
 
 Open (run records 10, 15 to 18, 20 and 21; the rows are in `signoff/pending`):
 
-- Run 23, the last clean run, passes the partition's sign-off and every own check, but the top's sign-off fails routing and LVS on one Metal2 short between `clknet_4_1_0_core_clk_regs` and `net10476`, left by the ECO stage's antenna round (`runs/r23_clean_signoff.rst`). The ECO stage's new `unroute_over_held` is the fix; it is tried on run 23's `10_final` only (run 24), so release 1.4 waits for a clean run with it.
+- Run 23, the last clean run, passes the partition's sign-off and every own check, but the top's sign-off fails routing and LVS on one Metal2 short between `clknet_4_1_0_core_clk_regs` and `net10476`, left by the ECO stage's antenna round (`runs/r23_clean_signoff.rst`). The diode that the ECO stage's antenna round put on that trunk stands between `net10476`'s driver and its scan-enable pins; unrouting and rerouting `net10476` on run 23's `10_final` (trial run 24) gave the same short, so the repair must place that diode elsewhere or mend the trunk without one. Release 1.4 waits for that fix and a clean run with it.
 - The partition's views give each output its latest path from `core_clk` for the earliest too, up to 57 ps late at the fast corner (run 22); the top's hold margin of 0.1 ns covers it and flat timing checks it, but the views alone read hold that much better than flat timing.
 - Flat timing before run 23 read the two levels' SPEFs apart, so its figures in runs 12 to 21 (release 1.3's among them) left the top's wire off every partition output: too early for hold, and too fast for setup out of the partitions (1.437 ns read against 0.653 ns joined on run 22's build).
 
