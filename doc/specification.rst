@@ -270,7 +270,7 @@ Clocks, clock gating and scan
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``salmon_clock_gate`` wrapper, with ``scan_en`` on the test enable. They gate each channel's datapath from the delay line to the queues outside windows and their 12-cycle tails and while the channel is disabled, the waveform capture register outside the capture, and the packer while it is idle. The baseline tracker is never gated.
 
-Every clock net above the leaves, and every top net to a partition's clock pin, is a trunk. A trunk is routed at twice the minimum width and spacing on Metal4 and Metal5 and should leave those layers only within 6 um of one of its pins. The detailed router follows neither its guides nor the clock layer range, so at both levels the trunks are routed before every other net, alone, with Metal4 and Metal5 as the routing layers and the layers below open only to the via stacks at their pins. While the rest is routed, each held trunk stands in as obstructions of its own shapes, because the router would read a stored wire of the trunk rule at the default width, and its wire is put back for extraction. Every later stage that routes again holds the trunks the same way, and a trunk whose pins change (a new buffer or diode) is routed alone again first. Nets to a port or an SRAM's clock pin (edge nets) are routed alone after the trunks, on Metal2 to Metal5 with Metal2 and Metal3 blocked outside 3 um windows at their pins, and then held too. The partition's pin placer stacks a Metal2 and a Metal4 pin on each slot of the north edge, so a clock pin among them could reach Metal4 only over its neighbours' exits: the partition's ``core_clk`` pin therefore stands alone on Metal4, in the middle of the north pin range, with no other pin within 5 um, and a buffer beside it drives the tree. Both levels source the same trunk procedure.
+Every clock net above the leaves, and every top net to a partition's clock pin, is a trunk. A trunk is routed at twice the minimum width and spacing on Metal4 and Metal5 and should leave those layers only within 6 um of one of its pins. The detailed router follows neither its guides nor the clock layer range, so at both levels the trunks are routed before every other net, alone, with Metal4 and Metal5 as the routing layers and the layers below open only to the via stacks at their pins. While the rest is routed, each held trunk stands in as obstructions of its own shapes, because the router would read a stored wire of the trunk rule at the default width, and its wire is put back for extraction. The detailed router reads the design at its first call in a session and later takes up changed instances and nets but not obstructions, so only the first routing of the other nets in a session runs in it; every later one (after a diode or hold repair) runs in a session of its own on the database as it stands, and the wires it changed are read back. Every later stage that routes again holds the trunks the same way, and a trunk whose pins change (a new buffer or diode) is routed alone again first. Nets to a port or an SRAM's clock pin (edge nets) are routed alone after the trunks, on Metal2 to Metal5 with Metal2 and Metal3 blocked outside 3 um windows at their pins, and then held too. The partition's pin placer stacks a Metal2 and a Metal4 pin on each slot of the north edge, so a clock pin among them could reach Metal4 only over its neighbours' exits: the partition's ``core_clk`` pin therefore stands alone on Metal4, in the middle of the north pin range, with no other pin within 5 um, and a buffer beside it drives the tree. Both levels source the same trunk procedure.
 
 In the partition each cell with a pin on a trunk (tree buffers, delay buffers, clock gates and the root buffer) is placed with 2 sites (0.96 um) of padding on each side at every legalization from the clock tree on. The size follows from the via stack at a clock pin. Its Metal2 and Metal3 landings must meet the minimum area of 0.144 um2 at 0.2 um width, so each is 0.72 um long, and on Metal3, whose tracks run along the row, it keeps another net's wire centre 0.36 + 0.21 + 0.10 = 0.67 um away. A neighbour's pin then needs its access via one Metal2 pitch (0.48 um) beyond that, 1.15 um from the clock pin's centre. A via on a clock pin lies at least 0.29 + 0.145 = 0.435 um from its cell's edge (the ``X`` pin of ``sg13g2_buf_8`` comes within 0.29 um of it), and other pins come within 0.105 um of theirs. That leaves 1.15 - 0.435 - 0.105 = 0.61 um to be found in padding, which one site (0.48 um) does not give and 2 sites do.
 

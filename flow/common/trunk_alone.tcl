@@ -3,6 +3,42 @@ read_db $::env(TRUNK_IN)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# rest: the other nets are routed around the held trunks, which stand in the database as obstructions, in a
+# session whose router reads them at its first call; the wires it changed are written out
+if {$::env(TRUNK_MODE) eq "rest"} {
+  set before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set before [$net getName] [wire_text $net]
+    }
+  }
+  detailed_route {*}$::env(TRUNK_ARGS)
+  set out [open $::env(TRUNK_WIRES) w]
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      if {[dict exists $before $name]} {
+        utl::error FLW 109 "$name lost its wire in the router's session"
+      }
+      continue
+    }
+    set text [wire_text $net]
+    if {![dict exists $before $name] || [dict get $before $name] ne $text} {
+      puts $out [list net $name]
+      puts $out [join $text \n]
+      puts $out end
+      incr changed
+    }
+  }
+  close $out
+  utl::info FLW 110 "$changed wires changed by the router"
+  exit
+}
+
 set nets [open $::env(TRUNK_NETS)]
 set routed {}
 foreach name [split [string trim [read $nets]] \n] {
@@ -89,44 +125,7 @@ foreach net [dict keys $routed] {
     utl::error FLW 104 "trunk [$net getName] was not routed"
   }
   puts $out [list net [$net getName]]
-  set decoder [odb::dbWireDecoder]
-  set wire [$net getWire]
-  $decoder begin $wire
-  set pending {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_RULE} {
-      set rule [$decoder getRule]
-      lset pending end [concat [lindex $pending end] [list [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]]
-      continue
-    }
-    if {$op == $odb::dbWireDecoder_PATH} {
-      lappend pending [list path [[$decoder getLayer] getName]]
-    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
-      lappend pending [list junction [$decoder getJunctionValue]]
-    } elseif {$op == $odb::dbWireDecoder_SHORT} {
-      lappend pending [list short [$decoder getJunctionValue] [[$decoder getLayer] getName]]
-    } elseif {$op == $odb::dbWireDecoder_POINT} {
-      lappend pending [list point {*}[lrange [$decoder getPoint] 0 1]]
-    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-      lappend pending [list point {*}[lrange [$decoder getPoint_ext] 0 2]]
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-      lappend pending [list tech_via [[$decoder getTechVia] getName]]
-    } elseif {$op == $odb::dbWireDecoder_RECT} {
-      set id [$decoder getJunctionId]
-      lappend pending [list rect [$wire getData $id] [$wire getData [expr {$id + 1}]] [$wire getData [expr {$id + 2}]] \
-        [$wire getData [expr {$id + 3}]]]
-    } elseif {$op == $odb::dbWireDecoder_ITERM} {
-      set iterm [$decoder getITerm]
-      lappend pending [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    } elseif {$op == $odb::dbWireDecoder_BTERM} {
-      lappend pending [list bterm [[$decoder getBTerm] getName]]
-    } else {
-      utl::error FLW 105 "trunk [$net getName]: wire code $op can't be written out"
-    }
-  }
-  foreach line $pending {
-    puts $out $line
-  }
+  puts $out [join [wire_text $net] \n]
   puts $out end
 }
 close $out

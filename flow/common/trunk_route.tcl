@@ -145,6 +145,46 @@ proc write_wire {net ops type} {
   $encoder end
 }
 
+# a wire as lines of text by names, which another session reads back with read_wires
+proc wire_text {net} {
+  set decoder [odb::dbWireDecoder]
+  set wire [$net getWire]
+  $decoder begin $wire
+  set pending {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_RULE} {
+      set rule [$decoder getRule]
+      lset pending end [concat [lindex $pending end] [list [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]]
+      continue
+    }
+    if {$op == $odb::dbWireDecoder_PATH} {
+      lappend pending [list path [[$decoder getLayer] getName]]
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      lappend pending [list junction [$decoder getJunctionValue]]
+    } elseif {$op == $odb::dbWireDecoder_SHORT} {
+      lappend pending [list short [$decoder getJunctionValue] [[$decoder getLayer] getName]]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lappend pending [list point {*}[lrange [$decoder getPoint] 0 1]]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend pending [list point {*}[lrange [$decoder getPoint_ext] 0 2]]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend pending [list tech_via [[$decoder getTechVia] getName]]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      set id [$decoder getJunctionId]
+      lappend pending [list rect [$wire getData $id] [$wire getData [expr {$id + 1}]] [$wire getData [expr {$id + 2}]] \
+        [$wire getData [expr {$id + 3}]]]
+    } elseif {$op == $odb::dbWireDecoder_ITERM} {
+      set iterm [$decoder getITerm]
+      lappend pending [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    } elseif {$op == $odb::dbWireDecoder_BTERM} {
+      lappend pending [list bterm [[$decoder getBTerm] getName]]
+    } else {
+      utl::error FLW 105 "[$net getName]: wire code $op can't be written out"
+    }
+  }
+  return $pending
+}
+
 # the router tells fixed wiring from its own by the type of the wire's paths
 proc set_wire_type {net type} {
   if {[$net getWire] ne "NULL"} {
@@ -265,7 +305,7 @@ proc route_trunks {report} {
   }
 }
 
-proc route_alone {mode names base} {
+proc route_alone {mode names base {route_args {}}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set list [open $base.nets w]
@@ -277,6 +317,7 @@ proc route_alone {mode names base} {
   set ::env(TRUNK_NETS) $base.nets
   set ::env(TRUNK_WIRES) $base.wires
   set ::env(TRUNK_DRC) $base.rpt
+  set ::env(TRUNK_ARGS) $route_args
   exec openroad -threads [ord::thread_count] -exit -no_init -log $base.log flow/common/trunk_alone.tcl > $base.out 2>@1
   file delete $base.odb
 
@@ -285,8 +326,12 @@ proc route_alone {mode names base} {
     set values [lassign $line kind]
     switch $kind {
       net {
+        set net [$block findNet [lindex $values 0]]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
         set encoder [odb::dbWireEncoder]
-        $encoder begin [odb::dbWire_create [$block findNet [lindex $values 0]]]
+        $encoder begin [odb::dbWire_create $net]
       }
       end { $encoder end }
       path {
@@ -307,6 +352,9 @@ proc route_alone {mode names base} {
     }
   }
   close $wires
+  if {$mode eq "rest"} {
+    return {}
+  }
 
   set free {}
   set drc [open $base.rpt]
@@ -322,6 +370,27 @@ proc route_alone {mode names base} {
   close $drc
   utl::info FLW 103 "[llength $names] $mode routed alone, [dict size $free] of them left free"
   return $free
+}
+
+# The detailed router reads the design at its first call in a session; a later call in the same session takes
+# up changed instances and nets but neither new obstructions nor removed ones (OpenROAD's detailed router,
+# io::Parser::updateDesign). Trunks held after that first call therefore stood in its view only with the
+# shapes held for the first call: in run 23 the top's ECO gave a trunk an antenna diode after that call, and
+# the router drew net10476 across the trunk's new via stack to the diode and reported no violation. So the
+# first routing of the other nets in a session runs in it, and every later one in a session of its own on the
+# database as it stands, whose changed wires are read back here.
+proc route_held {args} {
+  global router_read
+  if {![info exists router_read]} {
+    set router_read 1
+    detailed_route {*}$args
+    return
+  }
+  set drc [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+  if {[lsearch -exact $args -output_drc] < 0 || $drc eq ""} {
+    utl::error FLW 111 "route_held needs -output_drc"
+  }
+  route_alone rest {} [file rootname $drc]_rest $args
 }
 
 proc layer_rule {names} {

@@ -9,6 +9,6 @@ set_routing_layers -signal Metal2-$top_signal_layer -clock Metal4-$top_signal_la
 route_trunks $reports/5_2_trunks_drc.rpt
 
 # the router's first two passes, which take most of its time, are a stage of their own
-detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 1 -verbose 1
+route_held -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 1 -verbose 1
 release_trunks
 write_db $build/5_2_route.odb

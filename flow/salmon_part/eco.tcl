@@ -90,7 +90,7 @@ foreach inst [$block getInsts] {
 global_connect
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1]
 route_trunks $reports/5_4_trunks_drc.rpt
-detailed_route {*}$route_args
+route_held {*}$route_args
 release_trunks
 
 # the new nets can break the antenna rule, and each diode round routes its nets again
@@ -100,7 +100,7 @@ while {[check_antennas] && $round < 2} {
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
   unroute_changed_trunks $pins
   route_trunks $reports/5_4_trunks_drc.rpt
-  detailed_route {*}$route_args
+  route_held {*}$route_args
   release_trunks
   incr round
 }

@@ -11,7 +11,7 @@ set_routing_layers -signal Metal2-$top_signal_layer -clock Metal4-$top_signal_la
 
 # the router picks up the wires of its first passes and repairs until it is clean
 route_trunks $reports/5_3_trunks_drc.rpt
-detailed_route -output_drc $reports/5_3_route_drc.rpt -verbose 1
+route_held -output_drc $reports/5_3_route_drc.rpt -verbose 1
 release_trunks
 set markers [regexp -all -line {^violation type:} [read [set drc [open $reports/5_3_route_drc.rpt]]]]
 close $drc

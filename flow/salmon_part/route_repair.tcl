@@ -90,7 +90,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 route_trunks $reports/5_route_trunks_drc.rpt
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+route_held -output_drc $reports/5_route_drc.rpt -verbose 1
 release_trunks
 # the rerouted nets can break the antenna rule again; a diode at the pin and another routing pass mend them
 set round 0
@@ -99,7 +99,7 @@ while {[check_antennas] && $round < 2} {
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
   unroute_changed_trunks $pins
   route_trunks $reports/5_route_trunks_drc.rpt
-  detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+  route_held -output_drc $reports/5_route_drc.rpt -verbose 1
   release_trunks
   incr round
 }

@@ -36,6 +36,6 @@ route_trunks $::env(TOP_BUILD)/8_trunks_drc.rpt
 
 # the first two passes of the router take most of its time, so they run in a session of their own and the
 # next one goes on from their wires
-detailed_route -droute_end_iter 1 -output_drc $::env(TOP_BUILD)/8_droute_drc.rpt -verbose 1
+route_held -droute_end_iter 1 -output_drc $::env(TOP_BUILD)/8_droute_drc.rpt -verbose 1
 release_trunks
 write_db $::env(TOP_BUILD)/8_droute.odb

@@ -255,7 +255,7 @@ proc route_changes {before drc} {
   }
   utl::info FLW 83 "[dict size $nets] nets routed again"
   route_trunks [file rootname $drc]_trunks.rpt
-  detailed_route -output_drc $drc -verbose 1
+  route_held -output_drc $drc -verbose 1
   release_trunks
   set round 0
   while {[check_antennas] && $round < 2} {
@@ -263,7 +263,7 @@ proc route_changes {before drc} {
     repair_antennas sg13g2_antennanp -iterations 1 -diode_only
     unroute_changed_trunks $pins
     route_trunks [file rootname $drc]_trunks.rpt
-    detailed_route -output_drc $drc -verbose 1
+    route_held -output_drc $drc -verbose 1
     release_trunks
     incr round
   }

@@ -114,7 +114,7 @@ foreach net [dict keys $nets] {
 utl::info FLW 52 "$changed cells added or resized, [dict size $nets] nets routed again"
 set route_args [list -output_drc $::env(TOP_BUILD)/10_route_drc.rpt -verbose 1]
 route_trunks $::env(TOP_BUILD)/10_trunks_drc.rpt
-detailed_route {*}$route_args
+route_held {*}$route_args
 release_trunks
 set round 0
 while {[check_antennas] && $round < 2} {
@@ -122,7 +122,7 @@ while {[check_antennas] && $round < 2} {
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
   unroute_changed_trunks $pins
   route_trunks $::env(TOP_BUILD)/10_trunks_drc.rpt
-  detailed_route {*}$route_args
+  route_held {*}$route_args
   release_trunks
   incr round
 }

@@ -39,7 +39,7 @@ utl::info FLW 51 "$cleared nets in conflict routed again"
 
 set route_args [list -output_drc $::env(TOP_BUILD)/9_route_drc.rpt -verbose 1]
 route_trunks $::env(TOP_BUILD)/9_trunks_drc.rpt
-detailed_route {*}$route_args
+route_held {*}$route_args
 release_trunks
 
 # long nets that the router moved up or down can break the antenna rule again
@@ -49,7 +49,7 @@ while {[check_antennas] && $round < 2} {
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
   unroute_changed_trunks $pins
   route_trunks $::env(TOP_BUILD)/9_trunks_drc.rpt
-  detailed_route {*}$route_args
+  route_held {*}$route_args
   release_trunks
   incr round
 }
