@@ -281,3 +281,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      -
      -
      - ``r23_clean_signoff.rst``
+   * - 25
+     - trials: routing with held trunks after a session's first routing runs in a session of its own (``route_held``)
+     - partition ECO stage on run 23's ``5_3_route``; top ECO stage on run 23's ``10_final``, GDS, ``signoff run --only parasitics,routing,lvs,slack,clocks,electrical`` and ``--only lvs``
+     - top +0.113 (sign-off)
+     - 0
+     - top +0.079 (sign-off)
+     -
+     - top routing and LVS: nothing fails but the pending rows, which were removed
+     -
+     -
+     - ``r25_router_session.rst``
