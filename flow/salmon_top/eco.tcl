@@ -276,9 +276,11 @@ proc write_final {fill_cells} {
   check_placement -verbose
   write_db $::env(TOP_BUILD)/11_final.odb
   write_def $::env(TOP_BUILD)/11_final.def
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $::env(TOP_BUILD)/11_final.spef
+  set ::env(EXTRACT_DB) $::env(TOP_BUILD)/11_final.odb
+  set ::env(EXTRACT_RULES) $platform/rcx_patterns.rules
+  set ::env(EXTRACT_SPEF) $::env(TOP_BUILD)/11_final.spef
+  exec openroad -threads [ord::thread_count] -exit -no_init -log $::env(TOP_BUILD)/11_extract.log \
+    $::env(TOP_FLOW)/extract.tcl > $::env(TOP_BUILD)/11_extract.out 2>@1
   read_corner_spef $::env(TOP_BUILD)/11_final.spef
 }
 
