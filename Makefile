@@ -3,7 +3,7 @@ export PDK_ROOT ?= /opt/pdk
 export TMPDIR ?= /tmp
 SHELL := /bin/bash
 
-.PHONY: all bench mutants early xcheck xcheck-test pictures pictures-routed signoff views ci clean FORCE
+.PHONY: all bench mutants early xcheck xcheck-test spef-split-test pictures pictures-routed signoff views ci clean FORCE
 
 all: part-place top-place
 
@@ -37,6 +37,12 @@ xcheck:
 xcheck-test:
 	! scripts/x_after_reset.sh build/xcheck_bad tests/cases/x_unreset_fire.patch
 	grep -q '^X CHECK FAIL' build/xcheck_bad/x.log
+
+# bad case of the ECO stage's list of nets with a split extraction: of the case's two nets, only the one with a
+# pin outside the driver's network is listed, and --check fails on it
+spef-split-test:
+	! python3 scripts/spef_split.py --check tests/cases/spef_split.spef > build/spef_split_test.txt
+	test "$$(cat build/spef_split_test.txt)" = split
 
 ci:
 	bash .ci/run

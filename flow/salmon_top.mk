@@ -131,7 +131,7 @@ $(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/9_route.odb $(TOP_BUILD)/stamps/10_final
 top-eco: $(TOP_BUILD)/11_final.odb
 
 # the last slew and capacitance misses, repaired on the finished database's extracted wires
-$(TOP_BUILD)/stamps/11_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/trunk_rule.tcl \
+$(TOP_BUILD)/stamps/11_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl scripts/spef_split.py $(TOP_FLOW)/trunk_rule.tcl \
   flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
 $(TOP_BUILD)/11_final.odb: $(TOP_BUILD)/10_final.odb $(TOP_BUILD)/stamps/11_final.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/11_final.log $(TOP_FLOW)/eco.tcl

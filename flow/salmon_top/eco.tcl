@@ -291,25 +291,44 @@ report_stage "routed eco"
 # The routes of the changed nets are new, so the limits and hold are read once more on their extraction. Run
 # 17's ECO left a scan net of 1.2 mm at 1.07 ns slew after a hold delay cell and a diode were added at its far
 # end, and a clock pin 13 ps under hold; what misses now is mended the same way and routed again.
+# A net whose extraction leaves some of its pins outside the driver's network is read with partial
+# parasitics, although its wire is whole: the extractor's ordering of some of the router's wires splits the
+# network (run 26, trial T2: net11115, whose three diodes and a buffer beyond a Metal2 junction at a fourth
+# diode's via were left outside it).
+# scripts/spef_split.py lists such nets from the stage's own extraction, and each round routes them again from
+# scratch, which gives the net another topology.
+proc split_nets {} {
+  return [split [string trim [exec python3 scripts/spef_split.py $::env(TOP_BUILD)/11_final.spef]] \n]
+}
+
 set closing 0
-while {$closing < 2} {
+while {$closing < 3} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
   set limits [regexp -all -line {\(VIOLATED\)} [utl::teeStringEnd]]
   set hold [sta::worst_slack -min]
   set slews [llength [clock_pins_over $::clock_slew_slow]]
-  utl::info FLW 91 [format "closing round %d: %d pins over a limit, %d clock pins over %.0f ps, hold %.3f ns" \
-    $closing $limits $slews [expr {$::clock_slew_slow * 1e3}] $hold]
-  if {$limits == 0 && $slews == 0 && $hold >= 0.02} {
+  set split [split_nets]
+  utl::info FLW 91 [format "closing round %d: %d pins over a limit, %d clock pins over %.0f ps, hold %.3f ns, %d nets with a split extraction" \
+    $closing $limits $slews [expr {$::clock_slew_slow * 1e3}] $hold [llength $split]]
+  if {$limits == 0 && $slews == 0 && $hold >= 0.02 && [llength $split] == 0} {
     break
   }
   set before [open_changes]
   buffer_near_limits eco_closing_${closing} salmon_part
   mend_clock_slew $::clock_slew_slow eco_clock_slew_${closing}
   delay_hold_endpoints 0.05 eco_hold_${closing}
+  foreach name $split {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      utl::info FLW 112 "$name: extraction split, routed again"
+    }
+  }
   route_changes $before $::env(TOP_BUILD)/11_route_drc.rpt
   write_final $fill_cells
   incr closing
 }
+utl::info FLW 113 "[llength [split_nets]] nets with a split extraction after the closing rounds"
 report_stage "final"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
