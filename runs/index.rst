@@ -292,3 +292,25 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      -
      -
      - ``r25_router_session.rst``
+   * - 26
+     - ``make -j 2 signoff`` from a clean checkout of ``394d9e0`` (``route_held``, pending rows cleared)
+     - partition signed off, ``--release`` passes on it; the top's ECO stage stopped in its closing round
+     - partition +0.954 (sign-off)
+     - 0
+     - partition +0.078 (sign-off)
+     -
+     - top: the routing session could not read 33 wires that the in-session extractor had ordered (DRT-1010)
+     -
+     -
+     - ``r26_clean_attempts.rst``
+   * - 27
+     - trials T2 and T3: top ECO stage on run 26's ``10_final`` with extraction in its own session, then with split extractions routed again; run 27 (``1921400``) stopped
+     - ``11_final`` and GDS; ``signoff run --only parasitics,routing,lvs,slack,clocks,electrical``
+     - top +0.145 (sign-off)
+     - 0
+     - top +0.062 (sign-off)
+     -
+     - T2: net11115 read with partial parasitics, routing and LVS pass; T3: all six groups pass
+     -
+     -
+     - ``r26_clean_attempts.rst``
