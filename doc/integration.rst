@@ -415,7 +415,7 @@ Verification status
      - passes: slow setup +0.094 ns, fast hold +0.030 ns; into the partitions setup +1.107 ns, hold +0.230 ns
      - 18
 
-The design is not signed off. In the last clean run (run 23, ``runs/r23_clean_signoff.rst``) the partition passes sign-off and every own check passes, flat timing with the SPEFs joined and the trunk report at both levels included, but the top fails routing and LVS on one Metal2 short between a clock trunk and a neighbouring net, listed in ``signoff/pending``; the table above gives run 18's figures. In run 18 both levels pass every sign-off check (top: setup +0.094 ns, hold +0.083 ns, worst clock-pin slew 94.0 ps at the typical corner), and every own check passes except the trunk report, which fails at both levels and is listed in ``signoff/pending``. Release 1.2 (run 15) passed sign-off at both levels with the same open item, release 1.1 (run 14) missed the clock-pin slew at the top (173 ps against 150 ps), and release 1.0 (run 12) the top's setup (by 0.316 ns) and slew limits.
+Release 1.4 is signed off: run 28 (``runs/r28_release_signoff.rst``), one ``make -j 2 signoff`` from a clean checkout, passes sign-off at both levels and every own check, and ``signoff run --release`` passes at both levels on its build (top: setup +0.145 ns, hold +0.062 ns, worst clock-pin slew 56.3 ps at the typical corner, IR drop 0.148%, 151.50 mW); figures elsewhere in these notes that name an earlier run were not measured again. Release 1.3 (run 18) passed sign-off at both levels with the trunk report failing at both. Release 1.2 (run 15) passed sign-off at both levels with the same open item, release 1.1 (run 14) missed the clock-pin slew at the top (173 ps against 150 ps), and release 1.0 (run 12) the top's setup (by 0.316 ns) and slew limits.
 
 These were not run or not checked:
 

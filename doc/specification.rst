@@ -274,7 +274,7 @@ Every clock net above the leaves, and every top net to a partition's clock pin, 
 
 In the partition each cell with a pin on a trunk (tree buffers, delay buffers, clock gates and the root buffer) is placed with 2 sites (0.96 um) of padding on each side at every legalization from the clock tree on. The size follows from the via stack at a clock pin. Its Metal2 and Metal3 landings must meet the minimum area of 0.144 um2 at 0.2 um width, so each is 0.72 um long, and on Metal3, whose tracks run along the row, it keeps another net's wire centre 0.36 + 0.21 + 0.10 = 0.67 um away. A neighbour's pin then needs its access via one Metal2 pitch (0.48 um) beyond that, 1.15 um from the clock pin's centre. A via on a clock pin lies at least 0.29 + 0.145 = 0.435 um from its cell's edge (the ``X`` pin of ``sg13g2_buf_8`` comes within 0.29 um of it), and other pins come within 0.105 um of theirs. That leaves 1.15 - 0.435 - 0.105 = 0.61 um to be found in padding, which one site (0.48 um) does not give and 2 sites do.
 
-Sign-off holds every register clock pin to 150 ps of slew at the typical corner, and the top's ECO stage times the slow and fast corners only. A buffer's output slew is 1.54 times as long at the slow corner as at the typical one (``sg13g2_buf_8`` into 0.19 pF), a wire's degradation about 1.12 times, so the stage holds clock pins to 0.16 ns at the slow corner, which stands for at most 143 ps at the typical one (the pin that missed in run 21 read 197.5 ps slow against 150.9 ps typical, run 22). A leaf with a pin above that gets a ``sg13g2_buf_8`` at the centroid of those pins when they lie more than 100 um from its driver, and otherwise its driver one size larger.
+Sign-off holds every register clock pin to 150 ps of slew at the typical corner, and the top's ECO stage times the slow and fast corners only. A buffer's output slew is 1.54 times as long at the slow corner as at the typical one (``sg13g2_buf_8`` into 0.19 pF), a wire's degradation about 1.12 times, so the stage holds clock pins to 0.16 ns at the slow corner, which stands for at most 143 ps at the typical one (the pin that missed in run 21 read 197.5 ps slow against 150.9 ps typical, run 22). A leaf with a pin above that gets a ``sg13g2_buf_8`` at the centroid of those pins when they lie more than 100 um from its driver, and otherwise its driver one size larger. The ECO stage extracts its layout in a session of its own, so that its later routing sessions read the router's wires rather than the extractor's ordering of them, and each of its closing rounds also routes again, from scratch, any net whose extraction leaves some of its pins outside the driver's network (``scripts/spef_split.py``), since sign-off reads such a net with partial parasitics although its wire is whole (run 26, trial T2).
 
 The partition's timing view gives each output the delay of its latest path from ``core_clk`` and uses it for the earliest path too; at the fast corner the earliest path to an output is up to 57 ps shorter (without derates, on the partition of run 22). The top's hold margin of 0.1 ns covers it, and flat timing, which reads both levels' netlists and parasitics, is the check of it.
 

@@ -53,13 +53,13 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
    * - 4
      - ``salmon_top`` bench from random power-up states
      - RTL simulation
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
      - ``r04_power_up_state.rst``
    * - 5
      - ``salmon_part``, RTL before run 4
@@ -69,19 +69,19 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - -0.016
      - 0
      - 0 router, 8 antenna nets
-     - 
+     -
      - 26,692
      - ``r05_part_route.rst``
    * - 6
      - ``salmon_top`` with run 5's partition views
      - detailed route
      - -0.146 (extracted)
-     - 
+     -
      - -0.079
      - 0
      - 0 router
-     - 
-     - 
+     -
+     -
      - ``r06_top_route.rst``
    * - 7
      - ``salmon_part`` from the frozen RTL, grid vias at the rule's pitch
@@ -119,23 +119,23 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
    * - 10
      - ``salmon_part``, four ways of routing the trunks
      - detailed route
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
      - 0 to 73 router violations (see record)
-     - 
-     - 
+     -
+     -
      - ``r10_trunk_routing.rst``
    * - 11
      - both levels, first ``make signoff`` from a clean checkout (``5b30823``)
      - GDS; partition sign-off passes, top's stopped without the partition's typical model
      - partition +0.966, top -0.316 (sign-off)
-     - 
+     -
      - partition +0.0125, top +0.067 (sign-off)
      - 0
      - 0 router, 0 antenna; top's drc not finished
-     - 
+     -
      - 26,968 (partition)
      - ``r11_first_clean_signoff.rst``
    * - 12
@@ -157,8 +157,8 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - trial F +0.081 (sign-off)
      - 0 (trials A to F)
      - 0 router
-     - 
-     - 
+     -
+     -
      - ``r13_top_closure.rst``
    * - 14
      - both levels, release run: ``make signoff`` from a clean checkout (``4b8d948``)
@@ -191,7 +191,7 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - trial P: 0 router, 1 antenna; Q2: 0 router, 0 antenna; T1 and T2 not converged
      - trial P 398,810
-     - 
+     -
      - ``r16_trunk_rules.rst``
    * - 17
      - both levels: ``make signoff`` from a clean checkout (``6526f95``), the partition's trunk rule wide on Metal2 and Metal3; top ECO trials E1 and E2
@@ -314,3 +314,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      -
      -
      - ``r26_clean_attempts.rst``
+   * - 28
+     - release 1.4: ``make -j 2 signoff`` from a clean checkout of ``2a37f9e``; ``signoff run --release`` at both levels on its build
+     - both levels signed off; every own check passes
+     - partition +0.954, top +0.145 (sign-off)
+     - 0
+     - partition +0.078, top +0.062 (sign-off); flat fast +0.062
+     - top clock-pin slew 56.3 ps
+     - 0 at both levels; trunk report 0 at both levels (200 and 221 nets); strict antenna deck 0 markers
+     -
+     -
+     - ``r28_release_signoff.rst``

@@ -1,29 +1,29 @@
 name,figure,value
 salmon_part,bench_detect_latency_cycles,11
 salmon_part,bench_samples_per_cycle,4
-salmon_part,cell_area_um2,397771
+salmon_part,cell_area_um2,397765
 salmon_part,core_area_um2,1.1034e+06
 salmon_part,die_area_um2,1.14947e+06
 salmon_part,excepted_endpoints,0
 salmon_part,exceptions,2
-salmon_part,hold_slack_ns,0.078469
+salmon_part,hold_slack_ns,0.078493
 salmon_part,period_ns,8.474
-salmon_part,power_mw,33.0628
+salmon_part,power_mw,33.0647
 salmon_part,setup_slack_ns,0.953785
 salmon_part,synth_cells,20856
 salmon_part,timed_endpoints,12468
-salmon_part,wire_length_um,1.3663e+06
+salmon_part,wire_length_um,1.36644e+06
 salmon_top,bench_samples_per_cycle,16
-salmon_top,cell_area_um2,286042
+salmon_top,cell_area_um2,287606
 salmon_top,core_area_um2,6.6749e+06
 salmon_top,die_area_um2,6.75931e+06
 salmon_top,excepted_endpoints,336
 salmon_top,exceptions,9
-salmon_top,hold_slack_ns,0.079219
+salmon_top,hold_slack_ns,0.062356
 salmon_top,max_delays_ns,45.422
 salmon_top,period_ns,8.474
-salmon_top,power_mw,151.581
-salmon_top,setup_slack_ns,0.113078
+salmon_top,power_mw,151.5
+salmon_top,setup_slack_ns,0.144545
 salmon_top,synth_cells,9844
 salmon_top,timed_endpoints,9788
-salmon_top,wire_length_um,2.14518e+06
+salmon_top,wire_length_um,2.1479e+06

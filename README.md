@@ -4,35 +4,35 @@ Salmon-EDU is the multi-pulse echo detector of an automotive APD lidar receiver.
 
 <img src="runs/salmon_top_route.png" alt="salmon_top routed" width="640">
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the state of this repository at the commit that records run 18. Run 18 is one `make -j 2 signoff` from a clean checkout of commit `0a3bc17` with `build/` linked to an empty folder, from 14:53 to 19:52 on 2026-12-21 (`runs/r18_release_signoff.rst`). Its verdicts: `salmon_part` SIGNOFF PASS (28 checks passed), `salmon_top` SIGNOFF PASS (29 checks passed). Flat timing, scan shift through every chain, the four-state reset check, and the keep-out and grid checks of the routed database and the GDS pass on that build, and the views were built. The antenna check of the top's whole GDS with the strict deck (`make top-antenna`, added after `0a3bc17`) was run on run 18's GDS with its make target's command and passes. **The design is not signed off:** the trunk report, an item of the requirements, fails at both levels (stretches of trunk wire on Metal2 and Metal3 away from their pins), and `make signoff` exits with an error for it. `signoff run --release` was not run, because that item is open at both levels. The commits after `0a3bc17` up to the release commit add the strict antenna check and change the documents and run records.
+Release 1.4 is the state of this repository at the commit that records run 28. Run 28 is one `make -j 2 signoff` from a clean checkout of commit `2a37f9e` with `build/` linked to an empty folder, from 00:08 to 01:53 on 2026-12-23, 1 h 45 min (`runs/r28_release_signoff.rst`). Its verdicts: `salmon_part` SIGNOFF PASS (28 checks passed), `salmon_top` SIGNOFF PASS (29 checks passed), and `make signoff` exits 0: every own check passes on that build, the trunk report at both levels (200 and 221 trunk nets, no violation), flat timing with the two levels' SPEFs joined, the strict antenna check of the top's whole GDS (no marker), scan shift through every chain, the four-state reset check, the keep-out and grid checks, and every bad case fails as it must. `signoff run --release` was then run on run 28's build at both levels, from the working tree at `dcc44d9` (run records and one paragraph of the specification added to `2a37f9e`): `SIGNOFF PASS salmon_part: 30 passed` and `SIGNOFF PASS salmon_top: 31 passed`, with the lock compared. **Release 1.4 is signed off.** `signoff/pending` is empty.
 
-After release 1.3 both levels route the clock trunks first and alone on Metal4 and Metal5 and hold them while the rest is routed, the partition's `core_clk` pin stands alone on Metal4, and the strict antenna check takes absolute paths (runs 20 and 21). Run 22 traced run 21's three misses (`runs/r22_traces.rst`): the clock-pin slew was one pin of a split leaf, which the top's ECO stage now holds to 0.16 ns at the slow corner; the antenna markers were a gate of the partition's `u_cand_list` SRAM at the end of a 676 um net, and the partition now buffers each SRAM input driven from beyond 150 um beside its pin; and the flat-timing miss came from the check itself, which read the two levels' SPEFs apart and so never loaded a partition output's driver with the top's wire; it now joins them at the partition pins. Run 23 is one `make -j 2 signoff` from a clean checkout of `982d332`, 2 h 7 min (`runs/r23_clean_signoff.rst`): `salmon_part` SIGNOFF PASS (28 checks), and every own check passes, the trunk report at both levels, flat timing at both corners and the strict antenna check of the top's whole GDS included. **`salmon_top` fails sign-off on one Metal2 short** (routing and LVS) between a clock trunk and a neighbouring net, made when the ECO stage's antenna diode on the trunk stood under that net's kept wire. The ECO stage's antenna repair put that diode among the other net's pins; rerouting that net alone (trial run 24) left the same short, so the fix is still open. **The design is not signed off and release 1.4 is not cut.** The rows are in `signoff/pending`.
+Since release 1.3 both levels route the clock trunks first and alone on Metal4 and Metal5 and hold them while the rest is routed (runs 20 and 21); run 22 traced run 21's clock-pin slew, antenna and flat-timing misses, and run 23 closed them but left one Metal2 short at the top. That short came from the detailed router, which reads the obstructions that stand for held trunks only at its first call in a session: a trunk given an antenna diode after that call had its new via stack unseen (run 25). Every later routing in a session now runs in a session of its own (`route_held`). Run 26 then found that the top's ECO stage must extract in a session of its own too, and trial T2 a net that sign-off read with partial parasitics although its wire is whole; the ECO stage's closing rounds now route such nets again (`scripts/spef_split.py`, runs 26 and 27).
 
-Earlier releases: release 1.2 (run 15, commit `4aa48f7`) passed sign-off at both levels with the same open trunk item; release 1.1 (run 14, commit `2b36e31`) missed the clock-pin slew at the top, and release 1.0 (run 12, commit `3be52db`) the top's setup and slew limits. Run 17 rebuilt both levels with the partition's trunk rule also wide on Metal2 and Metal3 and missed three items at the top, which the ECO stage of commits `ae956fa` and `e362ec1` mends; run 18 is the first clean run with that stage.
+Earlier releases: release 1.3 (run 18, commit `c0121b4`) passed sign-off at both levels with the trunk report failing at both, release 1.2 (run 15, commit `4aa48f7`) likewise; release 1.1 (run 14, commit `2b36e31`) missed the clock-pin slew at the top, and release 1.0 (run 12, commit `3be52db`) the top's setup and slew limits.
 
 ## Targets and results
 
-Figures come from run 23, the last clean run ([runs/index.rst](runs/index.rst)), where the top is not signed off; release 1.3's are in `runs/r18_release_signoff.rst`. Sign-off figures come from `signoff run` on each level's final layout with its own extraction, at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (minimum RC) for hold, with the Grade 1 derates (late cells 1.1235, early 0.95, nets 1.05 and 0.95) and 0.25 ns setup uncertainty. 
+Figures come from run 28, the release run ([runs/index.rst](runs/index.rst)). Sign-off figures come from `signoff run` on each level's final layout with its own extraction, at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (minimum RC) for hold, with the Grade 1 derates (late cells 1.1235, early 0.95, nets 1.05 and 0.95) and 0.25 ns setup uncertainty. 
 
-| target | requirement | measured in run 23 |
+| target | requirement | measured in run 28 |
 |---|---|---|
-| core clock | 118 MHz (8.474 ns), setup met at every corner | partition +0.954 ns; top +0.113 ns |
-| hold | met at every corner and mode | partition +0.078 ns; top +0.079 ns |
+| core clock | 118 MHz (8.474 ns), setup met at every corner | partition +0.954 ns; top +0.145 ns |
+| hold | met at every corner and mode | partition +0.078 ns; top +0.062 ns |
 | throughput | 16 samples per cycle (4 per partition) | 4.0 per partition, 16 at the top (benches, `test=workload`) |
 | detection latency | at most 11 cycles | 11 cycles at most (partition bench, `test=latency`) |
-| partition outline | 52% start utilization near 3:2, die at most 1,150,000 um2 | core 1285.92 x 858.06 um fixed at RTL freeze, die 1,149,471 um2; 27,060 placed cells |
-| top outline | die at most 6,760,000 um2 | 5394.24 x 1253.06 um (6,759,306 um2); 16,799 placed cells besides the partitions |
+| partition outline | 52% start utilization near 3:2, die at most 1,150,000 um2 | core 1285.92 x 858.06 um fixed at RTL freeze, die 1,149,471 um2; 26,955 placed cells (sign-off's count) |
+| top outline | die at most 6,760,000 um2 | 5394.24 x 1253.06 um (6,759,306 um2); 17,020 placed cells (sign-off's count) |
 | northeast keep-out | side one fifth of the block height, empty below TopMetal1 | 250.615 um square on the 5 nm grid, nothing below TopMetal1 in the routed database and the GDS |
-| DRC, LVS, antennas | clean | partition clean in sign-off; **top: DRC clean, one Metal2 short in routing and LVS**; the strict antenna check of the top's whole GDS, partitions included, finds no marker |
-| static IR drop | 1.5% a level | top 0.112% (partition in its sign-off, passed) |
-| slew, capacitance, fanout | the libraries' limits | both clean; worst clock-pin slew at the typical corner 51.0 ps (limit 150 ps) |
-| power | | partition 33.06 mW; whole block 151.58 mW |
-| clock trunks on Metal4/Metal5, double width and spacing | every net above the leaves and every net to a partition's clock pin, no violator | partition: 200 trunk nets, 0 violations; top: 222 trunk nets, 0 violations |
+| DRC, LVS, antennas | clean | both clean in sign-off; the strict antenna check of the top's whole GDS, partitions included, finds no marker |
+| static IR drop | 1.5% a level | partition 0.107%, top 0.148% (`--release` runs) |
+| slew, capacitance, fanout | the libraries' limits | both clean; worst clock-pin slew at the typical corner 56.3 ps (limit 150 ps) |
+| power | | partition 33.06 mW; whole block 151.50 mW |
+| clock trunks on Metal4/Metal5, double width and spacing | every net above the leaves and every net to a partition's clock pin, no violator | partition: 200 trunk nets, 0 violations; top: 221 trunk nets, 0 violations |
 | scan | every chain shifts on the final netlists | partition 701, 701, 701, 698; top 2804, 2804, 2804, 2792, 660, 660, 658, 91: all pass |
 | four-state reset | no control output unknown after reset | passes |
-| flat timing across the hierarchy | met | SPEFs joined at the partition pins: slow setup +0.113 ns, hold +0.140 ns; fast setup +2.510 ns, hold +0.078 ns; out of the partitions fast hold +0.103 ns, slow setup +1.281 ns |
+| flat timing across the hierarchy | met | SPEFs joined at the partition pins: slow setup +0.145 ns, hold +0.140 ns; fast setup +2.522 ns, hold +0.062 ns; out of the partitions fast hold +0.103 ns, slow setup +0.983 ns |
 | mutants | 85% and 70% | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20 |
 
 ## Layout of the repository
@@ -66,7 +66,7 @@ Required tools, as installed on the project's machines: `signoff` (the project's
 | `make top-grid`, `make top-grid-test` | every supply shape and pin of the top's grid on the 5 nm manufacturing grid, and its bad case |
 | `make part-final`, `make top-gds` | one level to GDS (partition stages `-cts`, `-global-route`, `-route`, ECO and `-final`; top stages `-cts`, `-route`, `-droute`, `-reroute`, `-finish`, `-eco`, `-gds`) |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF (the top's with the keep-out cut out of its obstructions), Liberty (slow, typical, fast, derated, one session a corner), netlist, sign-off's SPEF at the slow and fast corners, SDC of each mode |
-| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, antenna, four-state and scan-shift checks with their bad cases, flat timing and the views; fails unless both levels pass and every check passes (run 23: 2 h 7 min; run 15, beside other work: 2 h 14 min; run 18, without the antenna check and beside CI and that check run by hand: 4 h 59 min, 1 h 28 min of it in one DRC deck of the top) |
+| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, antenna, four-state and scan-shift checks with their bad cases, flat timing and the views; fails unless both levels pass and every check passes (run 28: 1 h 45 min; run 23: 2 h 7 min; run 15, beside other work: 2 h 14 min; run 18, without the antenna check and beside CI and that check run by hand: 4 h 59 min, 1 h 28 min of it in one DRC deck of the top) |
 | `make part-trunk`, `make top-trunk`, `make part-trunk-test` | trunk report of each routed level, and its bad case |
 | `make top-keepout-final` | keep-out check of the routed top database and its GDS |
 | `make top-antenna`, `make top-antenna-test` | antenna check of the top's whole GDS with the kit's deck made strict about diodes, and its bad case |
@@ -81,15 +81,15 @@ The test command is `.ci/run`. It ends with a line `N passed, M failed`.
 
 The RTL is frozen at commit `6840ae9`, with one later change for a flat-timing miss: the channel's clock gate takes the reset release from a stage beside it (commit `ced5269`, specification section RTL freeze). A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: specification, interface and review documents; RTL of both levels; reference model and both benches (partition 11 runs, top 12); constraints by mode with the Grade 1 script; floorplan, grid, scan, clock trees, routing and GDS of both levels from one `make signoff`; the partition's whole sign-off (SIGNOFF PASS in runs 11, 12, 14, 15, 17 and 18); the top's whole sign-off (SIGNOFF PASS in runs 15 and 18); the partition's timing models derated and timed on sign-off's extraction, one corner a session, so that the top's sign-off sees boundary paths; flat timing with the top's port references; the keep-out on the 5 nm grid without a snap stage; one script for the extracted-limit repairs; the strict antenna check of the top's whole GDS; hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
+Closed: specification, interface and review documents; RTL of both levels; reference model and both benches (partition 11 runs, top 12); constraints by mode with the Grade 1 script; floorplan, grid, scan, clock trees, routing and GDS of both levels from one `make signoff`; the partition's whole sign-off (SIGNOFF PASS in runs 11, 12, 14, 15, 17, 18, 21, 23, 26 and 28); the top's whole sign-off (SIGNOFF PASS in runs 15, 18 and 28, and `--release` on run 28); the partition's timing models derated and timed on sign-off's extraction, one corner a session, so that the top's sign-off sees boundary paths; flat timing with the top's port references; the keep-out on the 5 nm grid without a snap stage; one script for the extracted-limit repairs; the strict antenna check of the top's whole GDS; hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
 
 The top's setup and slew misses of run 12 were closed in run 13 (`runs/r13_top_closure.rst`): the top's global route now leaves Metal2 and Metal3 more room (adjustments 0.45 and 0.3), which ended the detours of strip nets down the channels to the die's south edge; the finishing stage takes out the resizer's single-fanout rebuffer chains; the top stages from the global route on extract with the technology LEF's via resistance and read the extraction at each corner with sign-off's capacitance unit (1.12 at slow, 0.88 at fast), so that the flow's final slack equals sign-off's; the ECO stage sizes for setup on the finished routes and repairs hold with a delay cell at each endpoint's own pin. Since run 17 the partition's routed stages read their extraction the same way, and its constraints after the extraction, because the port budgets take their reference from the clock's mean arrival when the constraints are read; the flow's final hold then equals sign-off's (+0.085 ns). Run 17's top missed hold, clock-pin slew and slew at one split clock leaf and one scan net. The ECO stage now gives each group of a leaf's far sinks its own buffer and ends with a closing round on the final extraction (`runs/r17_clean_signoff.rst`), and run 18 passes with it.
 
 The partition's own sign-off reads its antennas in full, but at the top the partitions are abstracts without antenna values, so the nets that cross a partition's edge are not judged there, and the kit's antenna deck takes a net as protected by any diode on it, even one that only a higher metal joins. `make top-antenna` therefore reads the top's whole GDS, partitions included, with the kit's deck changed so that a diode protects a gate on a layer only where that layer or one below joins them (`scripts/antenna_strict.sh`). Its bad case (`make top-antenna-test`) is an inverter with a Metal2 plate and a diode joined only on Metal3, which the kit's own deck passes.
 
-Open (run records 10, 15 to 18, 20 and 21; the rows are in `signoff/pending`):
+Open (no row in `signoff/pending`):
 
-- Run 23, the last clean run, passes the partition's sign-off and every own check, but the top's sign-off fails routing and LVS on one Metal2 short between `clknet_4_1_0_core_clk_regs` and `net10476`, left by the ECO stage's antenna round (`runs/r23_clean_signoff.rst`). The diode that the ECO stage's antenna round put on that trunk stands between `net10476`'s driver and its scan-enable pins; unrouting and rerouting `net10476` on run 23's `10_final` (trial run 24) gave the same short, so the repair must place that diode elsewhere or mend the trunk without one. Release 1.4 waits for that fix and a clean run with it.
+- The ECO stage's closing rounds route a net again when its extraction is split, and in run 28 `net11115` needed two such rounds; nothing ensures that a later layout's split net mends within the three rounds, and the stage then leaves it for sign-off's parasitics check to find (`runs/r26_clean_attempts.rst`). The cause inside the extractor's ordering of that wire was not found.
 - The partition's views give each output its latest path from `core_clk` for the earliest too, up to 57 ps late at the fast corner (run 22); the top's hold margin of 0.1 ns covers it and flat timing checks it, but the views alone read hold that much better than flat timing.
 - Flat timing before run 23 read the two levels' SPEFs apart, so its figures in runs 12 to 21 (release 1.3's among them) left the top's wire off every partition output: too early for hold, and too fast for setup out of the partitions (1.437 ns read against 0.653 ns joined on run 22's build).
 
