@@ -29,6 +29,10 @@ Views
      - ``salmon_top_slow.lib``, ``salmon_top_typ.lib``, ``salmon_top_fast.lib``
      - slow, typical, fast, ``func`` mode
      - ``flow/views.tcl`` with ``flow/common/timing_model.tcl``, one OpenROAD session a corner with only that corner's libraries loaded, on sign-off's parasitics of the final layout at that corner
+   * - earliest timing
+     - ``salmon_top_slow_min.lib``, ``salmon_top_typ_min.lib``, ``salmon_top_fast_min.lib``
+     - slow, typical, fast, ``func`` mode
+     - ``flow/views.tcl`` with ``flow/common/early_model.tcl`` from the timing view of the same corner, in a session of its own with the partition's earliest model of that corner read as the minimum
    * - netlist
      - ``salmon_top.v``
      - all
@@ -42,9 +46,31 @@ Views
      - ``func``, ``shift``
      - ``constraints/salmon_top.sdc`` with ``constraints/grade1.tcl`` (and ``constraints/salmon_top_shift.sdc`` for ``shift``), read on the routed database at the slow corner and written out resolved, so that each port budget holds the routed tree's reference
 
-The partition's views have the same kinds and names with ``salmon_part`` in place of ``salmon_top``. Its GDS and netlist are those of its final database. Its LEF and Liberty are the ones the top was built on, written by ``flow/salmon_top/abstract.tcl`` with ``flow/common/timing_model.tcl``, one session a corner, on sign-off's parasitics of the partition at that corner. Its SDC comes from ``constraints/salmon_part.sdc``. The top's GDS holds the partitions' layout, but its netlist instantiates ``salmon_part``, so a gate-level simulation or a flat timing run of the chip reads the partition's netlist and SPEF beside the top's. For flat timing the two SPEFs must be joined at the partition pins: read apart, with ``read_spef -path`` for each copy, the driver of a partition output sees only the partition's part of its net and none of the top's wire, which reads hold too early and setup too fast (run 22: 0.004 pF against 0.057 pF on ``u_part2/cand_data[52]``). ``scripts/flat_spef.py`` writes the joined SPEF, and ``scripts/flat_timing.tcl`` checks that each joined net carries the top's part of its wire.
+The partition's views have the same kinds and names with ``salmon_part`` in place of ``salmon_top``. Its GDS and netlist are those of its final database. Its LEF and Liberty are the ones the top was built on, written by ``flow/salmon_top/abstract.tcl`` with ``flow/common/timing_model.tcl``, one session a corner, on sign-off's parasitics of the partition at that corner. Its SDC comes from ``constraints/salmon_part.sdc``. The top's GDS holds the partitions' layout, but its netlist instantiates ``salmon_part``, so a gate-level simulation or a flat timing run of the chip reads the partition's netlist and SPEF beside the top's. For flat timing the two SPEFs must be joined at the partition pins: read apart, with ``read_spef -path`` for each copy, the driver of a partition output sees only the partition's part of its net and none of the top's wire, which reads hold too early and setup too fast (run 22: 0.004 pF against 0.057 pF on ``u_part2/cand_data[52]``). ``scripts/flat_spef.py`` writes the joined SPEF, and ``scripts/flat_timing.tcl`` checks that each joined net carries both levels' parts of its wire. In the joined SPEF the partition's part of such a net has its coupling capacitance grounded at its own nodes, because under the top's net name the timer drops coupling capacitance on nodes inside the partition (4.2 fF of the 6.9 fF of ``u_part2/cand_data[60]`` on the build of run 28).
 
-The Liberty models set the source latency to 0 and carry the clock tree's insertion delay in their arcs. Their setup and hold values are timed again with the Grade 1 derates in force, because the level above cannot derate a check arc. Their delay arcs are not derated, so the chip's derates apply to them. Each output's arc is its latest path from ``core_clk``, which the timer uses for the earliest too; at the fast corner the earliest path to a partition output is up to 57 ps shorter without derates (run 22, ``wf_rd_data[49]``), so hold through the views reads that much better than flat timing. The port budgets are left out of the models.
+The Liberty models set the source latency to 0 and carry the clock tree's insertion delay in their arcs. Their setup and hold values are timed again with the Grade 1 derates in force, because the level above cannot derate a check arc. Their delay arcs are not derated, so the chip's derates apply to them. The port budgets are left out of the models.
+
+Each output's arc in a timing view is its latest path from its clock, which the timer would also take for the earliest path. The earliest models (``salmon_top_fast_min.lib`` and ``salmon_part_fast_min.lib`` at the fast corner, ``_slow_min`` and ``_typ_min`` at the others) hold the same cell with the same setup and hold values, and with each clock-to-output delay taken from the output's earliest path. Their output slews are those of the latest path. Each is read beside the timing view of its corner as that corner's minimum, one corner a session, for example ``read_liberty salmon_top_fast.lib`` followed by ``read_liberty -min salmon_top_fast_min.lib``, or ``read_liberty -corner fast`` and ``read_liberty -corner fast -min`` with ``define_corners``. Setup is then timed on the timing view and hold on the earliest model. The session that writes an earliest model first writes the latest delays again and stops unless they equal those of the timing view it starts from.
+
+``make view-hold`` (``scripts/view_hold.tcl``, run by ``make signoff``) times hold at the fast corner through both models of each level and compares it with flat timing. At the top's output ports it times ``salmon_top`` alone with ``constraints/salmon_top.sdc``, its output budgets counted from the clock arrival at flat timing's reference register. At the partition pins it times the top's netlist with each partition as its views and compares every top endpoint of a path out of a partition. The check fails if a view's slack is more than 1 ps above flat timing at any endpoint, or more than 10 ps below it at a partition pin, or more than 40 ps below it at an output port. The wider margin at the output ports is needed because the top's models start from an ideal clock edge at ``core_clk`` and ``reg_clk``, where flat timing drives these ports with ``sg13g2_buf_2``. On the build of run 28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - compared at
+     - endpoints
+     - view less flat timing (ps)
+     - earliest less latest delay, fast corner (ps)
+   * - output ports of ``salmon_top``
+     - 109
+     - -34.1 to -23.2
+     - up to 0.2
+   * - top endpoints of paths out of the partitions
+     - 1053
+     - -8.0 to -4.7
+     - up to 0.1
+
+On this build the earliest and the latest path to each output differ by at most 0.4 ps at any corner of either level, so the timing views alone read hold within 0.1 ps of these figures. Earliest models whose clock-to-output delays are 57 ps late (``make view-hold-test``) read 20.1 to 31.0 ps above flat timing at the output ports and 46.1 to 49.4 ps above it at the partition pins, and the check fails on them.
 
 .. list-table::
    :header-rows: 1

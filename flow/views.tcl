@@ -3,9 +3,15 @@ set kind $::env(VIEW_KIND)
 set out $::env(VIEW_OUT)
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-if {$kind in {lib sdc}} {
+if {$kind in {lib early sdc}} {
   foreach library $::env(VIEW_LIBS) {
     read_liberty $library
+  }
+}
+# earliest models of the level below, as the minimum
+if {[info exists ::env(VIEW_MIN_LIBS)]} {
+  foreach library $::env(VIEW_MIN_LIBS) {
+    read_liberty -min $library
   }
 }
 read_db $::env(VIEW_DB)
@@ -65,7 +71,8 @@ switch $kind {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out
   }
-  lib {
+  lib -
+  early {
     # the model carries the tree's insertion delay in its arcs, and the source latency belongs to the level above
     source $platform/setRC.tcl
     source flow/common/timing_model.tcl
@@ -74,7 +81,12 @@ switch $kind {
     read_spef $::env(VIEW_SPEF)
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
-    write_derated_model $::env(VIEW_NAME)_$::env(VIEW_CORNER) $::env(VIEW_NAME) $out
+    if {$kind eq "lib"} {
+      write_derated_model $::env(VIEW_NAME)_$::env(VIEW_CORNER) $::env(VIEW_NAME) $out
+    } else {
+      source flow/common/early_model.tcl
+      write_early_model $::env(VIEW_NAME)_$::env(VIEW_CORNER)_min $::env(VIEW_MODEL) $out
+    }
   }
   sdc {
     # the port budgets follow the routed tree's arrivals, so the constraints are written out resolved

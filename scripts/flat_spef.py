@@ -77,6 +77,27 @@ def rc_lines(net, rename, c_unit, r_unit):
     return caps, res
 
 
+def grounded(net, names):
+    """a port's net with each coupling capacitor put to ground at its own node.
+
+    Written under the top's name, the net's nodes inside the partition belong to the partition's net for the timer,
+    which then drops the coupling capacitance on them (4.2 fF of the 6.9 fF of u_part2/cand_data[60] on run 28's
+    build). Read under its own name, the timer grounds a coupling capacitor at the net's own node, as done here."""
+    name = expand(net[0], names)
+    pins = {expand(line.split()[1], names) for line in net[2]}
+    caps = []
+    for line in net[3]:
+        fields = line.split()
+        if len(fields) == 4:
+            for node in fields[1:3]:
+                node_name = expand(node, names)
+                if node_name in pins or node_name.partition(":")[0] == name:
+                    caps.append(f"{fields[0]} {node} {fields[3]}")
+        else:
+            caps.append(line)
+    return [net[0], net[1], net[2], caps, net[4]]
+
+
 def main():
     top_path, part_path, part_cell, pins_path, out_path = sys.argv[1:]
     top_net_of = {}
@@ -107,6 +128,7 @@ def main():
             if fields[0] == "*P":
                 port_net[expand(fields[1], part_names)] = index
     ports = set(port_net)
+    port_nets = {expand(part_nets[index][0], part_names) for index in port_net.values()}
 
     def part_node(copy, token):
         node = expand(token, part_names)
@@ -134,6 +156,8 @@ def main():
         out.write("*END\n\n")
 
     def part_lines(copy, net):
+        if expand(net[0], part_names) in port_nets:
+            net = grounded(net, part_names)
         conn, caps, res = [], [], []
         for line in net[2]:
             fields = line.split()
@@ -163,8 +187,8 @@ def main():
                 if key in joined:
                     sys.exit(f"flat_spef: {instance}:{pin} is reached by two top nets")
                 joined[key] = name
-                top_part[key] = net[1] * c_top
                 part = part_nets[port_net[pin]]
+                top_part[key] = (net[1] * c_top, part[1] * c_part)
                 more = part_lines(instance, part)
                 conn += more[0]
                 caps += more[1]
@@ -191,10 +215,10 @@ def main():
             write_net(name, net[1] * c_part, conn, caps, res)
     out.close()
 
-    # each joined pin with the capacitance of the top's part of its net, for the timer's check
+    # each joined pin with the capacitance of the top's and the partition's part of its net, for the timer's check
     with open(out_path + ".joined", "w") as listing:
-        for (copy, port), cap in sorted(top_part.items()):
-            listing.write(f"{copy}/{port} {cap:.6g}\n")
+        for (copy, port), (top_cap, part_cap) in sorted(top_part.items()):
+            listing.write(f"{copy}/{port} {top_cap:.6g} {part_cap:.6g}\n")
 
     # a port with a net inside the partition that no top net reaches is left open at the top
     open_ports = [f"{copy}:{port}" for copy in sorted(copies) for port in sorted(ports) if (copy, port) not in joined]

@@ -69,15 +69,16 @@ if {[info exists merged]} {
   set short {}
   set listing [open $merged.joined]
   while {[gets $listing line] >= 0} {
-    lassign $line pin top_cap
+    lassign $line pin top_cap part_cap
     sta::redirect_string_begin
     report_net -digits 6 [get_full_name [get_nets -of_objects [get_pins $pin]]]
     set text [sta::redirect_string_end]
-    if {![regexp {Wire capacitance: ([-0-9.eE]+)} $text -> wire]} {
+    # a range of values reads from its lower end
+    if {![regexp {Wire capacitance: ([0-9.]+(?:[eE][-+]?[0-9]+)?)} $text -> wire]} {
       error "cannot read the wire capacitance of the net at $pin"
     }
-    if {$wire < 0.99 * $top_cap} {
-      lappend short "$pin $wire pF against the top's $top_cap pF"
+    if {$wire < 0.99 * ($top_cap + $part_cap)} {
+      lappend short "$pin $wire pF against the top's $top_cap pF and the partition's $part_cap pF"
     }
     incr checked
   }
@@ -86,9 +87,9 @@ if {[info exists merged]} {
     error "no net joined at a partition pin"
   }
   if {[llength $short] > 0} {
-    error "[llength $short] of $checked nets at partition pins carry less wire than the top's part, first [lindex $short 0]"
+    error "[llength $short] of $checked nets at partition pins carry less wire than the two levels' parts, first [lindex $short 0]"
   }
-  puts "boundary: $checked nets at partition pins carry the top's part of their wire"
+  puts "boundary: $checked nets at partition pins carry the top's and the partition's part of their wire"
 }
 
 # a routed top has its clock tree, so the clocks are propagated
@@ -178,6 +179,25 @@ foreach copy $copies {
   set outputs [get_pins -of_objects $copy -filter "direction == output"]
   puts [format "%-8s %12s %12s %12s %12s" [get_full_name $copy] \
     [boundary_slack max $inputs] [boundary_slack min $inputs] [boundary_slack max $outputs] [boundary_slack min $outputs]]
+}
+
+# hold at each output port and at each top endpoint of a path out of a partition, which the views' check compares
+if {[info exists ::env(FLAT_HOLD_TABLE)]} {
+  set table [open $::env(FLAT_HOLD_TABLE) w]
+  foreach port [all_outputs] {
+    set end [lindex [find_timing_paths -path_delay min -to $port] 0]
+    if {$end ne ""} {
+      puts $table [format "port %s %.6f %s %.6f" [get_full_name $port] [sta::time_sta_ui [$end slack]] \
+        [get_full_name [$end target_clk]] [sta::time_sta_ui [$end target_clk_delay]]]
+    }
+  }
+  foreach end [find_timing_paths -path_delay min -through $out_of -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_full_name [$end pin]]
+    if {[lindex [split $pin /] 0] ni $copy_names} {
+      puts $table [format "end %s %.6f" $pin [sta::time_sta_ui [$end slack]]]
+    }
+  }
+  close $table
 }
 
 puts ""
