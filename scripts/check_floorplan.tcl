@@ -1,4 +1,5 @@
 source flow/salmon_part/setup.tcl
+source flow/common/spares.tcl
 
 set database $build/3_place.odb
 if {[info exists ::env(PART_DB)]} {
@@ -277,8 +278,14 @@ proc scan_loads {net} {
   return $found
 }
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[is_spare $inst]} {
+    incr spares
+  } else {
     dict set flops $inst 0
   }
 }
@@ -315,6 +322,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 if {$chained != [dict size $flops]} {
   miss "[expr {[dict size $flops] - $chained}] of [dict size $flops] scan flip-flops are in no chain"
 }
+puts "$spares spare flip-flops left out"
 foreach inst [dict keys $flops] {
   set net [[$inst findITerm SCE] getNet]
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {

@@ -34,15 +34,21 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 "$out/obj/scan_shift" +verilator+rand+reset+2 +limit=$limit | tee "$out/shift.log"
 grep -q '^SCAN PASS$' "$out/shift.log"
 
-# every scan flip-flop must sit on a chain
-flops=$(grep -c '^ *sg13g2_sdf' "$part_netlist")
+# every scan flip-flop but the spares must sit on a chain
+counts=$(python3 scripts/scan_flops.py "$out/cells.v" "$part_netlist") \
+  || { echo "$counts" | tee -a "$out/shift.log"; exit 1; }
+read -r flops spares <<< "$counts"
 if [ -n "$top_netlist" ]; then
   copies=$(grep -c '^ *salmon_part ' "$top_netlist")
-  flops=$((copies * flops + $(grep -c '^ *sg13g2_sdf' "$top_netlist")))
+  counts=$(python3 scripts/scan_flops.py "$out/cells.v" "$top_netlist") \
+    || { echo "$counts" | tee -a "$out/shift.log"; exit 1; }
+  read -r top_flops top_spares <<< "$counts"
+  flops=$((copies * flops + top_flops))
+  spares=$((copies * spares + top_spares))
 fi
 chained=$(awk '/^CHAIN .* PASS$/ {sum += $4} END {print sum + 0}' "$out/shift.log")
 if [ "$chained" -ne "$flops" ]; then
-  echo "SCAN FAIL $chained flip-flops on chains, $flops in the netlists" | tee -a "$out/shift.log"
+  echo "SCAN FAIL $((flops - chained)) of $flops scan flip-flops in no chain" | tee -a "$out/shift.log"
   exit 1
 fi
-echo "all $flops scan flip-flops on chains" | tee -a "$out/shift.log"
+echo "all $flops scan flip-flops on chains, $spares spare flip-flops left out" | tee -a "$out/shift.log"

@@ -1,4 +1,5 @@
 source flow/salmon_part/setup.tcl
+source flow/common/spares.tcl
 load_stage $build/2_3_pdn.odb
 # the platform's list, with the scan twin of its flop
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
@@ -40,6 +41,7 @@ global_placement -timing_driven -density 0.6
 write_db $build/3_1_global_place.odb
 
 source flow/salmon_part/stitch.tcl
+place_spares
 estimate_parasitics -placement
 
 buffer_ports
@@ -55,6 +57,7 @@ foreach inst [$block getInsts] {
 
 detailed_placement
 optimize_mirroring
+fix_spares
 global_connect
 check_placement
 check_supply_pins

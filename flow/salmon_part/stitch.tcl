@@ -1,14 +1,16 @@
+source flow/common/spares.tcl
 set block [ord::get_db_block]
 
+# spares stay off the chains
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![is_spare $inst]} {
     lappend flops $inst
   }
 }
 set clocked 0
 foreach cell [all_registers -clock core_clk -edge_triggered] {
-  if {[get_property $cell ref_name] ne $sram} {
+  if {[get_property $cell ref_name] ne $sram && ![is_spare [sta::sta_to_db_inst $cell]]} {
     incr clocked
   }
 }

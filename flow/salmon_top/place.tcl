@@ -1,4 +1,5 @@
 source $::env(TOP_FLOW)/setup.tcl
+source flow/common/spares.tcl
 read_views slow
 read_db $::env(TOP_BUILD)/4_scan.odb
 read_sdc $::env(TOP_SDC)
@@ -20,9 +21,13 @@ place_feeds
 repair_tie_fanout */sg13g2_tielo/L_LO
 repair_tie_fanout */sg13g2_tiehi/L_HI
 
+# spares after the tie repair, which would give each of their pins a tie of its own
+place_spares
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
+fix_spares
 check_placement -verbose
 global_connect
 write_db $::env(TOP_BUILD)/5_place.odb
