@@ -75,8 +75,9 @@ $(SIGNOFF_LOGS)/salmon_top.log: $(TOP_BUILD)/11_final.gds $(TOP_PART_VIEWS)/salm
 	tail -n 1 $@
 
 signoff: $(SIGNOFF_LOGS)/salmon_part.log $(SIGNOFF_LOGS)/salmon_top.log
-	$(MAKE) -k part-trunk top-trunk part-trunk-test top-keepout-final top-antenna top-antenna-test xcheck scan-shift scan-shift-test \
-	  flat-timing flat-timing-test flat-timing-apart-test views \
+	$(MAKE) -k part-trunk top-trunk part-trunk-test top-keepout-final top-antenna top-antenna-test xcheck scan-shift scan-shift-test scan-shift-spare-test \
+	  flat-timing flat-timing-test flat-timing-apart-test views view-hold view-hold-test \
+	  part-decap top-decap part-decap-test top-decap-test part-spares top-spares spares-test \
 	  CHECK_PART_DB=$(PART_BUILD)/6_final.odb CHECK_TOP_DB=$(TOP_BUILD)/11_final.odb \
 	  FLAT_PART_PARASITICS=build/signoff/salmon_part/parasitics FLAT_TOP_PARASITICS=build/signoff/salmon_top/parasitics
 	tail -q -n 1 $^

@@ -8,7 +8,7 @@ FLAT_BUILD ?= build/flat_timing
 FLAT_PART_PARASITICS ?=
 FLAT_TOP_PARASITICS ?=
 
-.PHONY: check-netlists scan-shift scan-shift-part scan-shift-top scan-shift-test flat-timing flat-timing-test flat-timing-apart-test
+.PHONY: check-netlists scan-shift scan-shift-part scan-shift-top scan-shift-test scan-shift-spare-test flat-timing flat-timing-test flat-timing-apart-test
 
 # netlists written from the databases
 check-netlists: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
@@ -40,6 +40,16 @@ scan-shift-test: $(CHECK_PART_NETLIST)
 	grep -q '^SCAN FAIL 1 of 4 chains$$' $(SCAN_BUILD)/broken_chain/run/shift.log
 	grep '^CHAIN [0-9] MISS' $(SCAN_BUILD)/broken_chain/run/shift.log
 
+# a chained flop renamed as a spare, its scan input tied low and its neighbours joined around it: every chain
+# shifts, and the count must find one flop in no chain
+scan-shift-spare-test: $(CHECK_PART_DB)
+	mkdir -p $(SCAN_BUILD)/spare_impostor
+	CASE_IN=$< CASE_NETLIST=$(SCAN_BUILD)/spare_impostor/salmon_part.v \
+	  openroad -exit -no_init tests/cases/part_spare_impostor.tcl > $(SCAN_BUILD)/spare_impostor/make.log 2>&1
+	! scripts/scan_shift.sh $(SCAN_BUILD)/spare_impostor/run $(SCAN_BUILD)/spare_impostor/salmon_part.v
+	grep -q '^SCAN PASS$$' $(SCAN_BUILD)/spare_impostor/run/shift.log
+	grep '^SCAN FAIL 1 of [0-9]* scan flip-flops in no chain$$' $(SCAN_BUILD)/spare_impostor/run/shift.log
+
 # flat timing in sta, one corner a session, with each level's SPEF from its signoff run once routed
 FLAT_CORNERS = slow fast
 FLAT_REPORTS = $(FLAT_CORNERS:%=$(FLAT_BUILD)/%.txt)
@@ -59,7 +69,7 @@ $(FLAT_CORNERS:%=$(FLAT_BUILD)/stamps/%.sha): STAMP_INPUTS = scripts/flat_timing
 $(FLAT_CORNERS:%=$(FLAT_BUILD)/stamps/%.sha): $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
 $(FLAT_REPORTS): $(FLAT_BUILD)/%.txt: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(FLAT_BUILD)/stamps/%.sha
 	FLAT_CORNER=$* FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	  FLAT_MERGED_SPEF=$(FLAT_BUILD)/$*_joined.spef \
+	  FLAT_MERGED_SPEF=$(FLAT_BUILD)/$*_joined.spef FLAT_HOLD_TABLE=$(FLAT_BUILD)/$*_hold.txt \
 	  FLAT_PART_SPEF=$(if $(FLAT_PART_PARASITICS),$(FLAT_PART_PARASITICS)/$(FLAT_SPEF_$*)) \
 	  FLAT_TOP_SPEF=$(if $(FLAT_TOP_PARASITICS),$(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_$*)) \
 	  sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl > $@.part 2>&1
@@ -84,5 +94,75 @@ flat-timing-apart-test: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
 	  FLAT_MERGED_SPEF=$(FLAT_BUILD)/apart/joined.spef \
 	  FLAT_PART_SPEF=$(FLAT_PART_PARASITICS)/$(FLAT_SPEF_fast) FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_fast) \
 	  sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl > $(FLAT_BUILD)/apart/fast.txt 2>&1
-	grep -q 'nets at partition pins carry less wire than the top' $(FLAT_BUILD)/apart/fast.txt
+	grep -q 'nets at partition pins carry less wire than the two levels' $(FLAT_BUILD)/apart/fast.txt
 	! grep -q '^FLAT ' $(FLAT_BUILD)/apart/fast.txt
+
+# decaps and spare cells of the routed levels, with each level's power table from its sign-off run
+DECAP_PART_POWER ?= build/signoff/salmon_part/power/instances.tsv
+DECAP_TOP_POWER ?= build/signoff/salmon_top/power/instances.tsv
+REPORT_CASES ?= build/cases_reports
+CHECK_OPENROAD = openroad -threads 4 -exit -no_init -no_splash
+DECAP_SUMMARY = grep -E '^(tiles|salmon_|switched|worst|DECAP)'
+SPARE_SUMMARY = grep -v -E '^(spare_|cluster )'
+
+.PHONY: part-decap top-decap part-decap-test top-decap-test part-spares top-spares spares-test
+
+part-decap: $(CHECK_PART_DB)
+	mkdir -p $(PART_BUILD)/reports
+	DECAP_DB=$< DECAP_POWER=$(DECAP_PART_POWER) $(CHECK_OPENROAD) scripts/decap_report.tcl > $(PART_BUILD)/reports/decaps.txt 2>&1; \
+	  status=$$?; $(DECAP_SUMMARY) $(PART_BUILD)/reports/decaps.txt; exit $$status
+
+top-decap: $(CHECK_TOP_DB)
+	mkdir -p $(TOP_BUILD)/reports
+	DECAP_DB=$< DECAP_POWER=$(DECAP_TOP_POWER) $(CHECK_OPENROAD) scripts/decap_report.tcl > $(TOP_BUILD)/reports/decaps.txt 2>&1; \
+	  status=$$?; $(DECAP_SUMMARY) $(TOP_BUILD)/reports/decaps.txt; exit $$status
+
+# a copy without the decaps of a 200 um square must fail on a switching tile that lies wholly in the square
+# arguments: level folder under REPORT_CASES, database, power table
+define DECAP_HOLE_TEST
+	mkdir -p $(REPORT_CASES)/$(1)
+	CASE_IN=$(2) CASE_OUT=$(REPORT_CASES)/$(1)/decap_hole.odb $(CHECK_OPENROAD) tests/cases/decap_hole.tcl \
+	  > $(REPORT_CASES)/$(1)/decap_hole_make.log 2>&1
+	! DECAP_DB=$(REPORT_CASES)/$(1)/decap_hole.odb DECAP_POWER=$(3) $(CHECK_OPENROAD) scripts/decap_report.tcl \
+	  > $(REPORT_CASES)/$(1)/decap_hole.txt 2>&1
+	awk -v hole="$$(sed -n 's/^hole //p' $(REPORT_CASES)/$(1)/decap_hole_make.log)" 'BEGIN { split(hole, edge, " ") } \
+	  /^DECAP FAIL tile .* holds no decap$$/ && substr($$5, 2) + 0 >= edge[1] && $$7 + 0 <= edge[3] \
+	    && $$8 + 0 >= edge[2] && $$10 + 0 <= edge[4] { print; found = 1 } \
+	  END { exit !found }' $(REPORT_CASES)/$(1)/decap_hole.txt
+endef
+
+# the partition's test also reads a power table cut off in its last row, and must stop at that row
+part-decap-test: $(CHECK_PART_DB)
+	$(call DECAP_HOLE_TEST,part,$<,$(DECAP_PART_POWER))
+	tests/cases/power_table_cut.sh $(DECAP_PART_POWER) $(REPORT_CASES)/part/power_cut.tsv > $(REPORT_CASES)/part/power_cut_make.log
+	! DECAP_DB=$< DECAP_POWER=$(REPORT_CASES)/part/power_cut.tsv $(CHECK_OPENROAD) scripts/decap_report.tcl \
+	  > $(REPORT_CASES)/part/power_cut.txt 2>&1
+	grep "^DECAP FAIL cannot report: .* line $$(sed -n 's/^cut line //p' $(REPORT_CASES)/part/power_cut_make.log) not understood" \
+	  $(REPORT_CASES)/part/power_cut.txt
+
+top-decap-test: $(CHECK_TOP_DB)
+	$(call DECAP_HOLE_TEST,top,$<,$(DECAP_TOP_POWER))
+
+part-spares: $(CHECK_PART_DB)
+	mkdir -p $(PART_BUILD)/reports
+	SPARE_DB=$< $(CHECK_OPENROAD) scripts/spare_report.tcl > $(PART_BUILD)/reports/spares.txt 2>&1; \
+	  status=$$?; $(SPARE_SUMMARY) $(PART_BUILD)/reports/spares.txt; exit $$status
+
+top-spares: $(CHECK_TOP_DB)
+	mkdir -p $(TOP_BUILD)/reports
+	SPARE_DB=$< $(CHECK_OPENROAD) scripts/spare_report.tcl > $(TOP_BUILD)/reports/spares.txt 2>&1; \
+	  status=$$?; $(SPARE_SUMMARY) $(TOP_BUILD)/reports/spares.txt; exit $$status
+
+# a partition without its middle cluster, with one spare input on a signal net and one left open, must fail on each
+spares-test: $(CHECK_PART_DB)
+	mkdir -p $(REPORT_CASES)/part
+	CASE_IN=$< CASE_OUT=$(REPORT_CASES)/part/spare_faults.odb $(CHECK_OPENROAD) tests/cases/spare_faults.tcl \
+	  > $(REPORT_CASES)/part/spare_faults_make.log 2>&1
+	! SPARE_DB=$(REPORT_CASES)/part/spare_faults.odb $(CHECK_OPENROAD) scripts/spare_report.tcl \
+	  > $(REPORT_CASES)/part/spare_faults.txt 2>&1
+	grep "^SPARE FAIL cluster $$(sed -n 's/^removed //p' $(REPORT_CASES)/part/spare_faults_make.log) missing$$" \
+	  $(REPORT_CASES)/part/spare_faults.txt
+	grep "^SPARE FAIL $$(sed -n 's/^signal //p' $(REPORT_CASES)/part/spare_faults_make.log) is on .*, which is not driven by" \
+	  $(REPORT_CASES)/part/spare_faults.txt
+	grep "^SPARE FAIL $$(sed -n 's/^open //p' $(REPORT_CASES)/part/spare_faults_make.log) is not connected$$" \
+	  $(REPORT_CASES)/part/spare_faults.txt

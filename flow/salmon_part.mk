@@ -9,7 +9,7 @@ PART_OPENROAD = PART_BUILD=$(PART_BUILD) openroad -threads 8 -exit -no_init
 PART_SETUP = $(PART_FLOW)/setup.tcl constraints/salmon_part.sdc constraints/grade1.tcl
 
 .PHONY: part-synth part-floorplan part-scan part-pdn part-place part-check part-check-test part-fault-test
-.PHONY: part-cts part-global-route part-route part-final part-trunk part-trunk-test
+.PHONY: part-cts part-global-route part-route part-final part-trunk part-trunk-test part-check-spare-test part-stitch-spare-test
 
 part-synth: $(PART_BUILD)/1_synth.v
 part-floorplan: $(PART_BUILD)/2_1_floorplan.odb
@@ -47,7 +47,7 @@ $(PART_BUILD)/stamps/2_3_pdn.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/pdn.
 $(PART_BUILD)/2_3_pdn.odb: $(PART_BUILD)/2_2_scan.odb $(PART_BUILD)/stamps/2_3_pdn.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/2_3_pdn.log $(PART_FLOW)/pdn.tcl
 
-$(PART_BUILD)/stamps/3_place.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/place.tcl $(PART_FLOW)/stitch.tcl
+$(PART_BUILD)/stamps/3_place.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/place.tcl $(PART_FLOW)/stitch.tcl flow/common/spares.tcl flow/common/spare_plan.tcl
 $(PART_BUILD)/3_place.odb: $(PART_BUILD)/2_3_pdn.odb $(PART_BUILD)/stamps/3_place.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/3_place.log $(PART_FLOW)/place.tcl
 
@@ -56,7 +56,7 @@ $(PART_BUILD)/4_cts.odb: $(PART_BUILD)/3_place.odb $(PART_BUILD)/stamps/4_cts.sh
 	$(PART_OPENROAD) -log $(PART_BUILD)/4_cts.log $(PART_FLOW)/cts.tcl
 
 # global routing stops on overflow, ahead of the detailed router
-$(PART_BUILD)/stamps/5_1_grt.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/global_route.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl flow/common/trunk_guides.tcl
+$(PART_BUILD)/stamps/5_1_grt.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/global_route.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl flow/common/trunk_guides.tcl flow/common/decap.tcl
 $(PART_BUILD)/5_1_grt.odb: $(PART_BUILD)/4_cts.odb $(PART_BUILD)/stamps/5_1_grt.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/5_1_grt.log $(PART_FLOW)/global_route.tcl
 
@@ -70,17 +70,17 @@ $(PART_BUILD)/5_3_route.odb: $(PART_BUILD)/5_2_route.odb $(PART_BUILD)/stamps/5_
 	$(PART_OPENROAD) -log $(PART_BUILD)/5_3_route.log $(PART_FLOW)/route.tcl
 
 # slew and capacitance on the extracted wires, with the margins that sign-off's extraction needs
-$(PART_BUILD)/stamps/5_4_eco.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/eco.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
+$(PART_BUILD)/stamps/5_4_eco.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/eco.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl flow/common/decap.tcl
 $(PART_BUILD)/5_4_eco.odb: $(PART_BUILD)/5_3_route.odb $(PART_BUILD)/stamps/5_4_eco.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/5_4_eco.log $(PART_FLOW)/eco.tcl
 
 # antenna and hold repair on the extracted wires of the final clock routes, with only the touched nets routed again
-$(PART_BUILD)/stamps/5_route.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/route_repair.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
+$(PART_BUILD)/stamps/5_route.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/route_repair.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl flow/common/decap.tcl
 $(PART_BUILD)/5_route.odb: $(PART_BUILD)/5_4_eco.odb $(PART_BUILD)/stamps/5_route.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/5_route.log $(PART_FLOW)/route_repair.tcl
 
 # the database, DEF and netlist are written together
-$(PART_BUILD)/stamps/6_final.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/finish.tcl
+$(PART_BUILD)/stamps/6_final.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/finish.tcl flow/common/decap.tcl
 $(PART_BUILD)/6_final.odb: $(PART_BUILD)/5_route.odb $(PART_BUILD)/stamps/6_final.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/6_final.log $(PART_FLOW)/finish.tcl
 
@@ -142,6 +142,28 @@ part-check-test: $(PART_BUILD)/3_place.odb
 	! PART_DB=$(PART_CASES)/flipped_wave_buffer.odb $(PART_OPENROAD) scripts/check_floorplan.tcl \
 	  > $(PART_CASES)/flipped_wave_buffer.log 2>&1
 	grep 'MISS u_wave_buffer1 has its pins facing south' $(PART_CASES)/flipped_wave_buffer.log
+
+# a chained flop renamed as a spare, its scan input tied low and its neighbours joined around it, must be
+# the check's only miss, as one flop in no chain
+part-check-spare-test: $(PART_BUILD)/3_place.odb
+	mkdir -p $(PART_CASES)
+	CASE_IN=$< CASE_OUT=$(PART_CASES)/spare_impostor.odb \
+	  openroad -exit -no_init tests/cases/part_spare_impostor.tcl > $(PART_CASES)/spare_impostor_make.log 2>&1
+	! PART_DB=$(PART_CASES)/spare_impostor.odb $(PART_OPENROAD) scripts/check_floorplan.tcl \
+	  > $(PART_CASES)/spare_impostor.log 2>&1
+	grep '^MISS 1 of [0-9]* scan flip-flops are in no chain$$' $(PART_CASES)/spare_impostor.log
+	test $$(grep -c '^MISS' $(PART_CASES)/spare_impostor.log) -eq 1
+
+# the stitch on the globally placed database with the spares in place and a functional flop renamed as one:
+# the flop must end up on a chain and every spare on none, or the stitch must stop on its count
+part-stitch-spare-test: $(PART_BUILD)/3_place.odb
+	mkdir -p $(PART_CASES)
+	if CASE_IN=$(PART_BUILD)/3_1_global_place.odb $(PART_OPENROAD) tests/cases/part_spare_stitch.tcl \
+	  > $(PART_CASES)/spare_stitch.log 2>&1; then \
+	  grep '^STITCH spare_x99y99_sdfrbp_0 on chain' $(PART_CASES)/spare_stitch.log && grep -q '^STITCH PASS$$' $(PART_CASES)/spare_stitch.log; \
+	else \
+	  grep 'FLW-0030' $(PART_CASES)/spare_stitch.log; \
+	fi
 
 # each fault must stop the stage that meets it, with its own message
 part-fault-test: $(PART_BUILD)/1_synth.v $(PART_BUILD)/2_2_scan.odb

@@ -27,8 +27,10 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth.sha
 	cp $(TOP_ORFS)/1_2_yosys.v $@
 
 # partition views, one corner a session, from an sdc without drivers
+TOP_PART_CORNERS = slow typ fast
+TOP_PART_EARLY = $(TOP_PART_CORNERS:%=$(TOP_PART_VIEWS)/salmon_part_%_min.lib)
 top-abstract: $(TOP_PART_VIEWS)/salmon_part.lef $(TOP_PART_VIEWS)/salmon_part_slow.lib \
-  $(TOP_PART_VIEWS)/salmon_part_typ.lib $(TOP_PART_VIEWS)/salmon_part_fast.lib
+  $(TOP_PART_VIEWS)/salmon_part_typ.lib $(TOP_PART_VIEWS)/salmon_part_fast.lib $(TOP_PART_EARLY)
 
 $(TOP_BUILD)/stamps/views.sha: STAMP_INPUTS = $(TOP_PART_SDC) $(TOP_FLOW)/abstract.tcl flow/common/timing_model.tcl
 $(TOP_PART_VIEWS)/salmon_part_views.sdc: $(TOP_BUILD)/stamps/views.sha
@@ -51,6 +53,12 @@ $(TOP_PART_VIEWS)/salmon_part_%.lib: $(TOP_PART_DB) $(if $(TOP_PART_SPEF),$(TOP_
 	$(TOP_ENV) TOP_PART_DB=$(TOP_PART_DB) TOP_PART_SPEF=$(TOP_PART_SPEF) TOP_PART_CORNER=$* $(TOP_OPENROAD) \
 	  -log $(TOP_PART_VIEWS)/$*.log $(TOP_FLOW)/abstract.tcl
 
+# earliest models, each from its corner's latest model in a session of its own, read by the level above with -min
+$(TOP_BUILD)/stamps/early_views.sha: STAMP_INPUTS = $(TOP_FLOW)/abstract_early.tcl flow/common/early_model.tcl
+$(TOP_PART_EARLY): $(TOP_PART_VIEWS)/salmon_part_%_min.lib: $(TOP_PART_VIEWS)/salmon_part_%.lib $(TOP_BUILD)/stamps/early_views.sha
+	$(TOP_ENV) TOP_PART_DB=$(TOP_PART_DB) TOP_PART_SPEF=$(TOP_PART_SPEF) TOP_PART_CORNER=$* $(TOP_OPENROAD) \
+	  -log $(TOP_PART_VIEWS)/$*_min.log $(TOP_FLOW)/abstract_early.tcl
+
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
 $(TOP_BUILD)/stamps/2_floorplan.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl
@@ -71,7 +79,7 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/stamps/4_scan.sha
 
 top-place: $(TOP_BUILD)/5_place.odb
 
-$(TOP_BUILD)/stamps/5_place.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/place.tcl
+$(TOP_BUILD)/stamps/5_place.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/place.tcl flow/common/spares.tcl flow/common/spare_plan.tcl
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/stamps/5_place.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/5_place.log $(TOP_FLOW)/place.tcl
 
@@ -111,7 +119,7 @@ $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/stamps/7_groute.s
 
 top-droute: $(TOP_BUILD)/8_droute.odb
 
-$(TOP_BUILD)/stamps/8_droute.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/droute.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
+$(TOP_BUILD)/stamps/8_droute.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/droute.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl flow/common/decap.tcl
 $(TOP_BUILD)/8_droute.odb: $(TOP_BUILD)/7_groute.odb $(TOP_BUILD)/stamps/8_droute.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/8_droute.log $(TOP_FLOW)/droute.tcl
 
@@ -123,7 +131,7 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_droute.odb $(TOP_BUILD)/stamps/9_route.
 
 top-finish: $(TOP_BUILD)/10_final.odb
 
-$(TOP_BUILD)/stamps/10_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/finish.tcl \
+$(TOP_BUILD)/stamps/10_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/finish.tcl flow/common/decap.tcl \
   flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/rebuffer_chains.tcl flow/common/parasitics.tcl
 $(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/9_route.odb $(TOP_BUILD)/stamps/10_final.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/10_final.log $(TOP_FLOW)/finish.tcl
@@ -131,7 +139,7 @@ $(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/9_route.odb $(TOP_BUILD)/stamps/10_final
 top-eco: $(TOP_BUILD)/11_final.odb
 
 # the last slew and capacitance misses, repaired on the finished database's extracted wires
-$(TOP_BUILD)/stamps/11_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl scripts/spef_split.py $(TOP_FLOW)/trunk_rule.tcl \
+$(TOP_BUILD)/stamps/11_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl scripts/spef_split.py $(TOP_FLOW)/trunk_rule.tcl flow/common/decap.tcl \
   flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
 $(TOP_BUILD)/11_final.odb: $(TOP_BUILD)/10_final.odb $(TOP_BUILD)/stamps/11_final.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/11_final.log $(TOP_FLOW)/eco.tcl

@@ -2,6 +2,7 @@ source flow/salmon_part/setup.tcl
 source flow/common/trunk_route.tcl
 source flow/common/repair_limits.tcl
 source flow/common/trunk_guides.tcl
+source flow/common/decap.tcl
 set ::clock_tree_built 1
 # the constraints take the port budgets' reference from the clock's mean arrival when they are read, so they
 # are read on the extracted wires, as sign-off reads them
@@ -56,6 +57,7 @@ foreach inst [$block getInsts] {
     $group addInst $inst
   }
 }
+clear_decaps 3.0
 pad_clock_cells $clock_padding
 detailed_placement
 pad_clock_cells 0

@@ -1,6 +1,7 @@
 source flow/salmon_part/setup.tcl
 source flow/common/trunk_route.tcl
 source flow/common/trunk_guides.tcl
+source flow/common/decap.tcl
 set ::clock_tree_built 1
 load_stage $build/4_cts.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
@@ -53,5 +54,11 @@ foreach corner {slow fast} {
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement
 check_antennas -report_file $reports/5_route_antennas_global.txt
+
+# decaps in the gaps, each stretch of 51 sites followed by 13 free ones for the later repairs' cells
+place_decaps 2 51 13 $clock_padding 10.0
+join_band
+global_connect
+check_placement
 cut_trunk_guides
 write_db $build/5_1_grt.odb

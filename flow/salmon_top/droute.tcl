@@ -1,6 +1,7 @@
 source $::env(TOP_FLOW)/stage.tcl
 source flow/common/trunk_guides.tcl
 source flow/common/trunk_route.tcl
+source flow/common/decap.tcl
 read_corners
 read_db $::env(TOP_BUILD)/7_groute.odb
 source $platform/setRC.tcl
@@ -27,6 +28,11 @@ pad_clock_cells $clock_padding
 detailed_placement
 pad_clock_cells 0
 global_route -end_incremental
+
+# decaps in the gaps, each stretch of 51 sites followed by 13 free ones for the later repairs' cells
+place_decaps 2 51 13 $clock_padding 10.0
+global_connect
+check_placement
 cut_trunk_guides
 check_antennas
 estimate_parasitics -global_routing

@@ -3,6 +3,7 @@ source flow/common/repair_limits.tcl
 source flow/common/trunk_guides.tcl
 source $::env(TOP_FLOW)/trunk_rule.tcl
 source flow/common/trunk_route.tcl
+source flow/common/decap.tcl
 read_corners
 read_db $::env(TOP_BUILD)/10_final.odb
 source $platform/setRC.tcl
@@ -19,9 +20,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 report_stage "before eco"
 
-# fillers out and every cell locked, so that only new and resized cells move
+# plain fill out and every cell locked, so that only new and resized cells move
 proc open_changes {} {
-  remove_fillers
+  remove_plain_fill
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -107,7 +108,7 @@ proc mend_clock_slew {limit prefix} {
 # the finishing stage's repairs add wire buffers on the resizer's estimates, and some of them drive long
 # wires into SRAM inputs (0.93 ns against 0.6 extracted); every pin within 20% of a limit on these extracted
 # wires gets a buffer beside its driver, and nothing else is repaired, so the estimates have no say
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells $plain_fill_cells
 set before [open_changes]
 buffer_near_limits eco_limit salmon_part
 buffer_far_sram_pins RM_IHPSG13_* input eco_sram_in 150.0 8.0
@@ -236,6 +237,7 @@ proc route_changes {before drc} {
       }
     }
   }
+  clear_decaps 3.0
   pad_clock_cells $::clock_padding
   detailed_placement
   pad_clock_cells 0

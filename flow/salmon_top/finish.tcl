@@ -3,6 +3,7 @@ source flow/common/repair_limits.tcl
 source flow/common/trunk_guides.tcl
 source flow/common/rebuffer_chains.tcl
 source flow/common/trunk_route.tcl
+source flow/common/decap.tcl
 read_corners
 read_db $::env(TOP_BUILD)/9_route.odb
 source $platform/setRC.tcl
@@ -66,6 +67,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+clear_decaps 3.0
 pad_clock_cells $clock_padding
 detailed_placement
 pad_clock_cells 0
@@ -127,8 +129,7 @@ while {[check_antennas] && $round < 2} {
   incr round
 }
 
-# fill without decap cells, whose Metal1 breaks M1.b next to routing
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $plain_fill_cells
 global_connect
 check_placement -verbose
 

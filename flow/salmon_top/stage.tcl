@@ -39,9 +39,14 @@ proc report_stage {name} {
   set cells 0
   set area 0.0
   set fill 0
+  set decaps 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
+      continue
+    }
+    if {[string match sg13g2_decap_* [$master getName]]} {
+      incr decaps
       continue
     }
     if {[$master isFiller]} {
@@ -51,7 +56,7 @@ proc report_stage {name} {
     incr cells
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
-  utl::info FLW 40 [format "%s: %d cells, %.0f um2, %d fill cells" $name $cells $area $fill]
+  utl::info FLW 40 [format "%s: %d cells, %.0f um2, %d decap cells, %d fill cells" $name $cells $area $decaps $fill]
 
   # the functional mode, as sign-off sees it
   set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -43,7 +43,7 @@ Figures come from run 28, the release run ([runs/index.rst](runs/index.rst)). Si
 | `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | reference model (`salmon_model_pkg`) and the self-checking benches of both levels |
 | `constraints/` | Grade 1 settings and the SDC of each level, with the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages for each level; `flow/common/` holds what both levels use (extracted-limit repairs, trunk guides, derated timing models) and the top's rebuffer-chain removal and reading of its parasitics |
+| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages for each level; `flow/common/` holds what both levels use (extracted-limit repairs, trunk guides, derated timing models, the spare-cell plan and its placement) and the top's rebuffer-chain removal and reading of its parasitics |
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `scripts/` | the project's own checks: floorplan, keep-out, manufacturing grid, strict antennas, trunks, scan shift, four-state reset simulation, flat timing; path reports, timing excerpts and pictures |
 | `tests/` | the four-state bench, and in `tests/cases/` the bad inputs that each own check must catch |
@@ -62,16 +62,18 @@ Required tools, as installed on the project's machines: `signoff` (the project's
 | `make early` | early sign-off of both levels' constraints |
 | `make xcheck`, `make xcheck-test` | four-state reset simulation, and its bad case |
 | `make part-check`, `make part-check-test` | floorplan and scan check of the placed partition, and its bad case |
+| `make part-check-spare-test`, `make part-stitch-spare-test`, `make scan-shift-spare-test` | bad cases of the rule that leaves spare flip-flops off the chains: a chained flop renamed as a spare and taken off its chain must fail the floorplan and scan-shift checks, and the stitch must still chain such a flop |
 | `make top-keepout`, `make top-keepout-test` | keep-out check of the placed top, and its bad case |
 | `make top-grid`, `make top-grid-test` | every supply shape and pin of the top's grid on the 5 nm manufacturing grid, and its bad case |
 | `make part-final`, `make top-gds` | one level to GDS (partition stages `-cts`, `-global-route`, `-route`, ECO and `-final`; top stages `-cts`, `-route`, `-droute`, `-reroute`, `-finish`, `-eco`, `-gds`) |
-| `make views` | hand-off views of both levels in `build/views/`: GDS, LEF (the top's with the keep-out cut out of its obstructions), Liberty (slow, typical, fast, derated, one session a corner), netlist, sign-off's SPEF at the slow and fast corners, SDC of each mode |
-| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, antenna, four-state and scan-shift checks with their bad cases, flat timing and the views; fails unless both levels pass and every check passes (run 28: 1 h 45 min; run 23: 2 h 7 min; run 15, beside other work: 2 h 14 min; run 18, without the antenna check and beside CI and that check run by hand: 4 h 59 min, 1 h 28 min of it in one DRC deck of the top) |
+| `make views` | hand-off views of both levels in `build/views/`: GDS, LEF (the top's with the keep-out cut out of its obstructions), Liberty (slow, typical, fast, derated, one session a corner) with an earliest model of each corner, netlist, sign-off's SPEF at the slow and fast corners, SDC of each mode |
+| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, antenna, four-state and scan-shift checks with their bad cases, flat timing, the views and the views' hold against flat timing; fails unless both levels pass and every check passes (run 28: 1 h 45 min; run 23: 2 h 7 min; run 15, beside other work: 2 h 14 min; run 18, without the antenna check and beside CI and that check run by hand: 4 h 59 min, 1 h 28 min of it in one DRC deck of the top) |
 | `make part-trunk`, `make top-trunk`, `make part-trunk-test` | trunk report of each routed level, and its bad case |
 | `make top-keepout-final` | keep-out check of the routed top database and its GDS |
 | `make top-antenna`, `make top-antenna-test` | antenna check of the top's whole GDS with the kit's deck made strict about diodes, and its bad case |
 | `make scan-shift`, `make scan-shift-test` | scan shift through every chain of netlists written from the databases named by `CHECK_PART_DB` and `CHECK_TOP_DB`, and its bad case |
-| `make flat-timing`, `make flat-timing-test`, `make flat-timing-apart-test` | flat timing of the top with the partition's netlist in each instance, at the slow and fast corners, with the SPEFs of both levels' sign-off runs joined at the partition pins (`scripts/flat_spef.py`) and the top's port references; fails on negative slack or on a net at a partition pin that carries less wire than the top's part of it; its bad cases: the two SPEFs swapped, and the two read apart |
+| `make flat-timing`, `make flat-timing-test`, `make flat-timing-apart-test` | flat timing of the top with the partition's netlist in each instance, at the slow and fast corners, with the SPEFs of both levels' sign-off runs joined at the partition pins (`scripts/flat_spef.py`) and the top's port references; fails on negative slack or on a net at a partition pin that carries less wire than the top's and the partition's part of it together; its bad cases: the two SPEFs swapped, and the two read apart |
+| `make view-hold`, `make view-hold-test` | hold at the fast corner through both levels' timing views and earliest models against flat timing, at the top's output ports and at the top's endpoints of paths out of the partitions (flat timing's variables as in `make signoff`); fails when a view reads more than 1 ps above flat timing; its bad case: earliest models 57 ps late |
 | `make pictures`, `make pictures-routed` | layout pictures in `runs/` |
 | `make ci` | what CI runs (`.ci/run`), about 20 minutes |
 
@@ -90,7 +92,7 @@ The partition's own sign-off reads its antennas in full, but at the top the part
 Open (no row in `signoff/pending`):
 
 - The ECO stage's closing rounds route a net again when its extraction is split, and in run 28 `net11115` needed two such rounds; nothing ensures that a later layout's split net mends within the three rounds, and the stage then leaves it for sign-off's parasitics check to find (`runs/r26_clean_attempts.rst`). The cause inside the extractor's ordering of that wire was not found.
-- The partition's views give each output its latest path from `core_clk` for the earliest too, up to 57 ps late at the fast corner (run 22); the top's hold margin of 0.1 ns covers it and flat timing checks it, but the views alone read hold that much better than flat timing.
+- Both levels' views now come with earliest models (`*_min.lib`, read with `read_liberty -min`). On the build of run 28 the earliest and latest path to each output differ by at most 0.4 ps, not the 57 ps of run 22, and hold through the views reads 4.7 to 8.0 ps below flat timing at the partition pins and 23.2 to 34.1 ps below it at the top's outputs (`make view-hold`). The top's models start from an ideal clock edge at `core_clk` and `reg_clk`, so with a slow clock edge from the chip they read hold too early and setup too fast (40.6 ps on `rpt_data[0]` at the fast corner for a 0.124 ns edge, without derates).
 - Flat timing before run 23 read the two levels' SPEFs apart, so its figures in runs 12 to 21 (release 1.3's among them) left the top's wire off every partition output: too early for hold, and too fast for setup out of the partitions (1.437 ns read against 0.653 ns joined on run 22's build).
 
 Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (runs 18 and 19). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20, and the draws of `--seed 1`, `2` and `3` leave three, four and four (`runs/r19_bench_mutants.rst`, with the argument for each). Among them are the release stage's reset term and its `test_mode` arm. The partition's `reset` run now holds the core reset from time zero with no falling edge and the new `test_mode` run sets `test_mode` through a reset, and both catch these mutants from some power-up states, but the mutant runs start every register at all ones, where the channel's `busy_q` opens the gate on the first edge, so no bench can kill them there. The other survivors rest on reading the RTL, not on a proof. The top run `reg_reset_slow_access` now reaches its case: a read cut by a short register-port reset is held in the core by a core reset until after the front end has restarted, and a following write must wait for it.
