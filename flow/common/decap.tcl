@@ -170,16 +170,18 @@ proc clear_decaps {margin} {
       dict lappend by_row [[$inst getBBox] yMin] $inst
     }
   }
-  set removed 0
+  set boxes {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
-      continue
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $grow}] [$box yMin] [expr {[$box xMax] + $grow}] [$box yMax]]
     }
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] - $grow}]
-    set right [expr {[$box xMax] + $grow}]
+  }
+  set removed 0
+  foreach box $boxes {
+    lassign $box left bottom right top
     dict for {row decaps} $by_row {
-      if {$row >= [$box yMax] || $row + $height <= [$box yMin]} {
+      if {$row >= $top || $row + $height <= $bottom} {
         continue
       }
       set kept {}
