@@ -159,10 +159,11 @@ proc count_decaps {} {
 
 # A cell that a repair after the decaps adds or resizes takes the room of the decaps beside it in its own
 # rows, so that legalization finds a place near its pins; the legalizer moves only PLACED cells.
-proc clear_decaps {margin} {
+proc clear_decaps {margin {rows_margin 0.0} {names {}}} {
   global decap_cells
   set block [ord::get_db_block]
   set grow [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set grow_rows [expr {round($rows_margin * [$block getDbUnitsPerMicron])}]
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
   set by_row {}
   foreach inst [$block getInsts] {
@@ -170,11 +171,20 @@ proc clear_decaps {margin} {
       dict lappend by_row [[$inst getBBox] yMin] $inst
     }
   }
+  set cells {}
+  if {[llength $names] > 0} {
+    foreach name $names {
+      lappend cells [$block findInst $name]
+    }
+  } else {
+    set cells [$block getInsts]
+  }
   set boxes {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+  foreach inst $cells {
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $grow}] [$box yMin] [expr {[$box xMax] + $grow}] [$box yMax]]
+      lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow_rows}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow_rows}]]
     }
   }
   set removed 0
@@ -199,4 +209,29 @@ proc clear_decaps {margin} {
   }
   utl::info FLW 121 "$removed decap cells taken out beside new and resized cells"
   return $removed
+}
+
+# Legalization of the new and resized cells among the decaps. Hold cells stacked at one register bank can
+# need more room than their own rows give, so the decaps around each cell that fails are taken out over a
+# wider area, and legalization runs again.
+proc legalize_among_decaps {} {
+  set names {}
+  foreach margin {3.0 10.0 30.0} rows_margin {0.0 8.0 30.0} {
+    clear_decaps $margin $rows_margin $names
+    utl::teeStringBegin
+    set failed [catch {detailed_placement} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set names {}
+    foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $log] {
+      lappend names $name
+    }
+    utl::warn FLW 122 "[llength $names] cells not legalized with decaps cleared $margin um beside them"
+    if {[llength $names] == 0} {
+      break
+    }
+  }
+  utl::error FLW 123 "the new cells can't be legalized among the decaps: $message"
 }

@@ -55,9 +55,8 @@ foreach inst [$block getInsts] {
     $group addInst $inst
   }
 }
-clear_decaps 3.0
 pad_clock_cells $clock_padding
-detailed_placement
+legalize_among_decaps
 pad_clock_cells 0
 
 # nets whose pins were added or moved lose their wires and are routed again

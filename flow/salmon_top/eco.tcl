@@ -237,9 +237,8 @@ proc route_changes {before drc} {
       }
     }
   }
-  clear_decaps 3.0
   pad_clock_cells $::clock_padding
-  detailed_placement
+  legalize_among_decaps
   pad_clock_cells 0
   global_route -end_incremental
   cut_trunk_guides

@@ -67,9 +67,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-clear_decaps 3.0
 pad_clock_cells $clock_padding
-detailed_placement
+legalize_among_decaps
 pad_clock_cells 0
 global_route -end_incremental
 cut_trunk_guides
