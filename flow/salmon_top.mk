@@ -107,7 +107,7 @@ top-grid-test:
 
 top-cts: $(TOP_BUILD)/6_cts.odb
 
-$(TOP_BUILD)/stamps/6_cts.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/trunk_rule.tcl
+$(TOP_BUILD)/stamps/6_cts.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/trunk_rule.tcl flow/common/spares.tcl flow/common/spare_plan.tcl
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_PART_VIEWS)/salmon_part_fast.lib $(TOP_BUILD)/stamps/6_cts.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/6_cts.log $(TOP_FLOW)/cts.tcl
 

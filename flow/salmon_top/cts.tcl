@@ -1,6 +1,7 @@
 source $::env(TOP_FLOW)/stage.tcl
 source $::env(TOP_FLOW)/trunk_rule.tcl
 source flow/common/trunk_route.tcl
+source flow/common/spares.tcl
 read_corners
 read_db $::env(TOP_BUILD)/5_place.odb
 read_sdc $::env(TOP_SDC)
@@ -13,8 +14,10 @@ set block [ord::get_db_block]
 
 # placement packed the packer and sequencer logic in the middle of the strip to over 80%, where the router
 # finds no pin access, so every cell keeps a site free on either side from here on
+# and the spares are fixed only once they keep that site too
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+fix_spares
 
 # the tree builder would put the SRAMs on the partitions' macro tree, so their clock pins are left out
 # here and joined to the leaf net of their read registers afterwards

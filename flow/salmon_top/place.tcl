@@ -27,7 +27,6 @@ place_spares
 estimate_parasitics -placement
 repair_design
 detailed_placement
-fix_spares
 check_placement -verbose
 global_connect
 write_db $::env(TOP_BUILD)/5_place.odb
