@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by readers who had only the requirements and the plan. Each finding below is a failing case worked through the plan, with the fix that the specification now carries and the test or run that covers it. Findings 13 to 18 came from a second reading of the plan, after the first full layout pass, and each was run as a directed test on the design as it then stood. Test names are bench runs (``salmon_part_tb`` and ``salmon_top_tb``, selected by ``+test=``) or flow checks.
+The architecture was reviewed before design work by readers who had only the requirements and the plan. Each finding below is a failing case worked through the plan, with the fix that the specification now carries and the test or run that covers it. Findings 13 to 18 came from a second reading of the plan, after the first full layout pass, and each was run as a directed test on the design as it then stood. Findings 19 to 21 came from reading release 1.4 as a block handed over for tape-out, and each is covered by a check of the release 1.5 layout. Test names are bench runs (``salmon_part_tb`` and ``salmon_top_tb``, selected by ``+test=``) or flow checks.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,18 @@ The architecture was reviewed before design work by readers who had only the req
      - Lowered window delay brings two swaps too close. Delay and period were already taken at each shot start, but a shot at the shortest period followed by one with a lower delay swapped 536 cycles after the previous swap, under the 660-cycle drain bound. A full drain of 520 words still fitted with ``rpt_ready`` high, so no report was lost in the run, and only its spacing checks failed.
      - A shot start is held back until its window opens at least 660 cycles after the previous window, so the swaps stay one drain bound apart whatever the delays.
      - top ``window_delay_change`` run
+   * - 19
+     - moderate
+     - No decoupling capacitance. Both levels filled their rows with plain filler after detailed routing, on the grounds that the kit's decap cells break M1.b beside routing, which no run had shown. A cell placed after routing lands its Metal1 where the router drew wires over an empty gap, while a cell placed before detailed routing is an obstruction that the router sees. Each partition drew 33.06 mW at 118 MHz with no decoupling but that of its idle cells.
+     - Decap cells are placed at both levels before detailed routing, with room kept for later insertions, and FIRM, and the top's ECO stage takes out only the plain filler (specification, section Power and decoupling).
+     - ``make part-decap``, ``make top-decap`` and their bad cases; both reports fail in run 31 on tiles beside macros that hold no decap (open)
+   * - 20
+     - moderate
+     - No spare cells. A functional fix found after tape-out can be made in metal only if spare gates and flip-flops already lie in the base layers near the logic that the fix touches. Neither level had any.
+     - Clusters of spare cells on a regular pitch at both levels, inputs tied, flip-flops on the clock tree, left out of the chain checks only when named and tied as spares (specification, section Spare cells; integration notes, section Spare cells).
+     - ``make part-spares``, ``make top-spares`` (both pass in run 31), ``make spares-test``, and the chain checks' spare bad cases in CI
+   * - 21
+     - moderate
+     - Optimistic hold through the views. Each output arc of both levels' Liberty views was the output's latest path from ``core_clk``, and the timer used it for the earliest too. At the fast corner the partition's earliest path to an output is up to 57 ps shorter (run 22, ``wf_rd_data[49]``), so hold read through the views was up to that much better than the layout's.
+     - Each view has a second library per corner with the earliest arcs, read as the corner's minimum (integration notes, section Views). On run 28's build the earliest and latest paths to an output differ by at most 0.4 ps, so the earliest models chiefly guard later layouts.
+     - ``make view-hold`` and ``make view-hold-test`` (passed on run 28's build; not reached in run 31)

@@ -374,6 +374,20 @@ The macro has full scan with muxed scan flip-flops in eight chains. A chain neve
 
 Every chain shifted through the final netlists of runs 12 and 14 (``scripts/scan_shift.sh``, ``make scan-shift``), with all 13,273 scan flip-flops on a chain. The partition's own chains are 701, 701, 701 and 698 long.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for a functional change made in metal only. The mix, the pitch and the bound on the distance to the nearest spare are given in the specification (section Spare cells). A cluster is named by its point on the pitch, counted from the southwest (``spare_x03y01``), and each spare by its cluster, its kind and a count (``spare_x03y01_nand2_1``). Each spare has its own ``sg13g2_tielo`` (``spare_x03y01_nand2_1_tie``) on its own net (``spare_x03y01_nand2_1_tie_lo``), which holds every input but a flip-flop's ``CLK`` low. The tie net cannot take the tie cell's name, because a Verilog netlist keeps instances and nets in one name space. Outputs are open. The spare flip-flops are leaves of the ``core_clk`` tree, held in reset by their tied ``RESET_B``, and on no scan chain. The spare gates, their ties and the tie nets are dont_touch in the databases.
+
+A metal-only change keeps every layer up to and including Metal1, with the contacts, and may change Via1 and every layer above it. Every signal pin of the spare cells and of ``sg13g2_tielo`` is drawn in Metal1 only, and each holds the Metal1 plate of a single-cut Via1 wholly inside its shape. A change is made as follows:
+
+1. The cells are taken from the nearest cluster that has the kinds needed.
+2. For each input that is used, the tie net's wire to the pin is cut on Metal2 or above. The Via1 on the pin stays, and the new net joins the pin at that via's Metal2. The tie cell stays and keeps the spare's other inputs low.
+3. An output is joined to its net through a new Via1 placed wholly inside the output pin's Metal1, because a Via1 plate that reaches past the pin would change the Metal1 mask. The router does not keep to this (3,443 of the 37,175 Via1 cuts on pins of these cells in the routed partition of run 28 reach past the pin), so an existing Via1 is kept rather than moved.
+4. The dont_touch marks are cleared on the cells and nets that the change edits.
+
+A spare flip-flop used in a change keeps its clock pin on its leaf. Its ``RESET_B`` is joined to the reset of its domain and ``SCE`` to ``scan_en``. Once its inputs are no longer all tied, the scan checks count it again, so its ``SCD`` and ``Q`` must also be linked into a chain and the scan patterns generated again.
+
 Keep-out
 --------
 

@@ -276,7 +276,7 @@ In the partition each cell with a pin on a trunk (tree buffers, delay buffers, c
 
 Sign-off holds every register clock pin to 150 ps of slew at the typical corner, and the top's ECO stage times the slow and fast corners only. A buffer's output slew is 1.54 times as long at the slow corner as at the typical one (``sg13g2_buf_8`` into 0.19 pF), a wire's degradation about 1.12 times, so the stage holds clock pins to 0.16 ns at the slow corner, which stands for at most 143 ps at the typical one (the pin that missed in run 21 read 197.5 ps slow against 150.9 ps typical, run 22). A leaf with a pin above that gets a ``sg13g2_buf_8`` at the centroid of those pins when they lie more than 100 um from its driver, and otherwise its driver one size larger. The ECO stage extracts its layout in a session of its own, so that its later routing sessions read the router's wires rather than the extractor's ordering of them, and each of its closing rounds also routes again, from scratch, any net whose extraction leaves some of its pins outside the driver's network (``scripts/spef_split.py``), since sign-off reads such a net with partial parasitics although its wire is whole (run 26, trial T2).
 
-The partition's timing view gives each output the delay of its latest path from ``core_clk`` and uses it for the earliest path too; at the fast corner the earliest path to an output is up to 57 ps shorter (without derates, on the partition of run 22). The top's hold margin of 0.1 ns covers it, and flat timing, which reads both levels' netlists and parasitics, is the check of it.
+The partition's timing view gives each output the delay of its latest path from ``core_clk``, and an earliest model beside it gives the delay of the earliest path, to be read as the corner's minimum (integration notes, section Views). The top's flow and sign-off read the timing view alone. On the partition of run 22 the two differed by up to 57 ps at the fast corner, without derates. The top's hold margin of 0.1 ns covers such a difference, and flat timing, which reads both levels' netlists and parasitics, remains the check of the boundary.
 
 Full scan uses muxed scan flip-flops. Chains never mix clock domains, and no chain ends on a synchronizer's first stage. Each partition has four chains. At the top, ``scan_in[k]`` for ``k`` = 0 to 3 passes through chain ``k`` of ``u_part0`` to ``u_part3`` in turn and then to ``scan_out[k]``. Chains 4 to 6 hold the top's ``core_clk`` flip-flops and chain 7 its ``reg_clk`` flip-flops.
 
@@ -399,9 +399,87 @@ The keep-out is a square whose side is a fifth of the die height, so its lower e
 
 The minimum strip height is therefore 311.70 um, set by the report path's logic under the report buffer, and 332 um leaves a margin of 20.30 um (6.1%). At 332 um the column holds 51 rows below the SRAM halo, so its logic can grow by 11% before it exceeds the density target. The keep-out's lower edge (y = 1002.445 um) is then 81.39 um above the partitions.
 
+Clock budgets and port timing are derived in the timing-constraints document.
+
+Power and decoupling
+--------------------
+
 The static IR-drop limit of 3% is shared as 1.5% for the partition and 1.5% for the top, because their drops add.
 
-Clock budgets and port timing are derived in the timing-constraints document.
+Both levels are decoupled by the kit's decap cells ``sg13g2_decap_4`` and ``sg13g2_decap_8``. Each holds an NMOS with its gate on VDD and a PMOS with its gate on VSS, their sources, drains and bulk on the other rail, so that both devices are in inversion and the gate oxide holds the charge. The transistors are those of the kit's standard-cell netlist (``sg13g2_stdcell.cdl``), and the oxide capacitance comes from the oxide thickness ``toxo`` of the PSP models in the kit's ngspice library (``sg13g2_moslv_parm.lib``): 2.2404 nm for ``sg13g2_lv_nmos_psp`` and 1.9704 nm for ``sg13g2_lv_pmos_psp``, with a relative permittivity of 3.9 and a corner factor of 1.0 at the typical corner. That gives 15.41 fF/um2 for the NMOS and 17.53 fF/um2 for the PMOS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - size (um)
+     - NMOS, W / L (um)
+     - PMOS, W / L (um)
+     - gate area (um2)
+     - capacitance (fF)
+   * - ``sg13g2_decap_4``
+     - 1.92 x 3.78
+     - 0.42 / 1.0
+     - 1.0 / 1.0
+     - 1.42
+     - 24.0
+   * - ``sg13g2_decap_8``
+     - 3.36 x 3.78
+     - 0.84 / 1.0 (2 fingers)
+     - 2.0 / 1.0 (2 fingers)
+     - 2.84
+     - 48.0
+
+These are upper bounds. An AC analysis of both cells in ngspice with the kit's typical models, between 1.08 and 1.32 V, gives 17.9 and 35.5 fF, about 25% less, because the model adds poly depletion and the depth of the inversion charge to the oxide.
+
+The target assumes that the decaps alone supply the charge that a level's cells draw in one cycle, so that the supply droops by dV = Q / C. The inductance of the grid and the package is ignored, as is the capacitance of idle cells, wells and the grid. The charge per cycle is Q = P / (V f), with P the level's power at the workload from sign-off (typical corner), V = 1.2 V and f = 118 MHz. The droop allowed is 5% of the supply (60 mV), so the target is C = Q / 60 mV. The top's sign-off power counts each partition, so the top's own cells draw the top's power less four partitions', and each level is decoupled for its own cells.
+
+The decaps are placed once the cells have their last places before detailed routing, at the end of the partition's global-route stage and in the top's detailed-route stage ahead of the clock trunks. The router then sees their Metal1 as it sees any cell's. They are FIRM, so that no later legalization moves them under routed wires. Room is kept for the cells that later stages insert (hold delay cells, antenna diodes, buffers at the SRAM pins and on long nets). In each gap of a row two sites stay free at both ends, and after every 51 sites of decaps 13 sites stay free, which holds a ``sg13g2_buf_8`` or a hold delay cell. Each cell on a clock rule net keeps two free sites on both sides, the padding that it is given at every legalization. The gaps that remain after routing are filled with plain filler, and the top's ECO stage takes out the plain filler by name before each change, so that the decaps stay.
+
+In run 31 the partition holds 3,063 ``sg13g2_decap_4`` and 16,204 ``sg13g2_decap_8`` (851.3 pF, bar 800 pF) and the top 1,073 and 74,133 (3,584.1 pF, bar 3,400 pF). Against a target of 3.89 nF for the partition's 233.5 pC per cycle (33.06 mW, run 28) and 2.26 nF for the top's own 19.24 mW, the top meets its target and the partition holds 22% of it.
+
+The partition cannot meet its target with decap cells. Filled with ``sg13g2_decap_8`` in every gap of run 28's layout its rows would hold 1.42 nF, and the room kept for later insertions leaves 0.85 nF (run 31). The bar of the decap report is what the rows hold after that room, less a margin, and the droop of the partition under this model is about 0.27 V.
+
+``scripts/decap_report.tcl`` reads the routed database and sign-off's power per instance. It gives each level's decap capacitance against its bar, and for each tile of the grid's strap pitch the ratio of decap capacitance to the charge switched per cycle by the cells in it, with the worst tile named. It fails under the bar, or on a tile that switches charge and holds no decap.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for functional changes made in metal only. They are created in clusters once the scan chains are stitched and before the clock tree, each at a point of a regular pitch over the standard-cell area: the partition's core, and at the top the strip above the partitions. A point whose cluster would overlap a macro, its halo or a hard blockage moves to the nearest free spot in its own pitch cell, so that the partition's pin channel between the wave buffers keeps its clusters, and a pitch cell without a free spot has none. The keep-out therefore holds no spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - use
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, and with a NAND2 or NOR2 any two-input function
+   * - ``sg13g2_nand2_1``
+     - 2
+     - AND and OR terms, gating an enable
+   * - ``sg13g2_nor2_1``
+     - 2
+     - AND and OR terms of active-low signals
+   * - ``sg13g2_mux2_1``
+     - 1
+     - selecting between two values, or a register's hold path
+   * - ``sg13g2_xor2_1``
+     - 1
+     - parity, comparators and counter bits
+   * - ``sg13g2_buf_8``
+     - 1
+     - driving a long or heavily loaded net after a change
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - a new register stage with asynchronous reset, scan twin of the design's flip-flops
+
+Each input of a spare, except a flip-flop's clock, is tied low through an ``sg13g2_tielo`` of its own, and the outputs are left open. The flip-flops' clock pins are leaves of the ``core_clk`` tree, because a flip-flop with a tied clock would be an unclocked register, which the constrained check rejects. The spare gates and their ties are dont_touch through every repair, and the spares are on no scan chain. The chain checks (``flow/salmon_part/stitch.tcl``, ``scripts/check_floorplan.tcl`` and ``scripts/scan_shift.sh``) leave out only a flip-flop whose name starts with ``spare_`` and whose inputs but the clock are all tied.
+
+In run 31 the partition holds 52 clusters (572 spares and 572 ties) and the top 32 (352 and 352). The farthest distance from a placed cell to a spare of each type is 160.9 to 170.1 um in the partition against its bound of 220 um, and 353.5 to 364.4 um in the top's strip against 420 um. The bounds are the half pitches in x and y with the area's edges and the clusters moved into free spots, rounded up.
+
+``scripts/spare_report.tcl`` reads the routed database and lists the spares by type and cluster. For each type it gives the farthest distance from a placed standard cell to the nearest spare of that type. It fails over the level's bound, on a cluster that is missing or short of its mix, and on a spare input other than a flip-flop's clock that is not tied. At the top the bound applies to the strip; the port buffers along the south edge lie up to 1,170.8 um from the nearest spare (run 31) and are reported apart.
 
 RTL freeze
 ----------

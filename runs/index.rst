@@ -325,3 +325,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      -
      -
      - ``r28_release_signoff.rst``
+   * - 29 to 31
+     - decaps, spares and earliest models: run 29 (``11db85c``) stopped in the partition's repair stage, run 30 stopped, run 31 (``80b9bac``) ``make -j 2 signoff``
+     - run 31: both levels fail sign-off
+     - partition +0.775, top -3.814 (sign-off)
+     -
+     - partition +0.100 (sign-off)
+     - top slew 5.358 ns, capacitance 416.3 fF
+     - partition 1 antenna; strict antenna deck 52 markers
+     -
+     -
+     - ``r29_decap_spare_attempts.rst``

@@ -3,6 +3,18 @@ read_db $::env(CASE_IN)
 set block [ord::get_db_block]
 set points [spare_points $block]
 
+# the flow marks the spares, their ties and tie nets dont_touch
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  if {[string match $spare_prefix* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+
 # the cluster nearest the middle of the spare area goes, with its ties and their nets
 lassign [spare_area $block] x0 y0 x1 y1
 set middle_x [expr {($x0 + $x1) / 2}]

@@ -4,6 +4,10 @@ Salmon-EDU is the multi-pulse echo detector of an automotive APD lidar receiver.
 
 <img src="runs/salmon_top_route.png" alt="salmon_top routed" width="640">
 
+## Release 1.5 (in progress, not signed off)
+
+Release 1.5 adds decap cells and spare cells to the base layers of both levels and earliest models to both levels' views. Its first clean run, run 31 (`make -j 2 signoff` from a clean checkout of `80b9bac`, 08:37 to 11:36 on 2026-12-23), failed at both levels: `salmon_part` SIGNOFF FAIL on one antenna and 7 slew pins, `salmon_top` SIGNOFF FAIL on setup (-3.814 ns through a net whose ECO buffers stand far from its driver), slew and capacitance; the decap report fails at both levels and the strict antenna check finds 52 markers. The misses stand in `signoff/pending` and in `runs/r29_decap_spare_attempts.rst`, with runs 29 and 30. The spare report passes at both levels. **Release 1.5 is not signed off.** Release 1.4 stays the signed-off release, buildable from commit `f19bc60`.
+
 ## Release 1.4
 
 Release 1.4 is the state of this repository at the commit that records run 28. Run 28 is one `make -j 2 signoff` from a clean checkout of commit `2a37f9e` with `build/` linked to an empty folder, from 00:08 to 01:53 on 2026-12-23, 1 h 45 min (`runs/r28_release_signoff.rst`). Its verdicts: `salmon_part` SIGNOFF PASS (28 checks passed), `salmon_top` SIGNOFF PASS (29 checks passed), and `make signoff` exits 0: every own check passes on that build, the trunk report at both levels (200 and 221 trunk nets, no violation), flat timing with the two levels' SPEFs joined, the strict antenna check of the top's whole GDS (no marker), scan shift through every chain, the four-state reset check, the keep-out and grid checks, and every bad case fails as it must. `signoff run --release` was then run on run 28's build at both levels, from the working tree at `dcc44d9` (run records and one paragraph of the specification added to `2a37f9e`): `SIGNOFF PASS salmon_part: 30 passed` and `SIGNOFF PASS salmon_top: 31 passed`, with the lock compared. **Release 1.4 is signed off.** `signoff/pending` is empty.
@@ -43,9 +47,9 @@ Figures come from run 28, the release run ([runs/index.rst](runs/index.rst)). Si
 | `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | reference model (`salmon_model_pkg`) and the self-checking benches of both levels |
 | `constraints/` | Grade 1 settings and the SDC of each level, with the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages for each level; `flow/common/` holds what both levels use (extracted-limit repairs, trunk guides, derated timing models, the spare-cell plan and its placement) and the top's rebuffer-chain removal and reading of its parasitics |
+| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages for each level; `flow/common/` holds what both levels use (extracted-limit repairs, trunk guides, derated timing models and their earliest models, decap placement, the spare-cell plan and its placement) and the top's rebuffer-chain removal and reading of its parasitics |
 | `signoff/` | sign-off configuration of each level and the locked limits |
-| `scripts/` | the project's own checks: floorplan, keep-out, manufacturing grid, strict antennas, trunks, scan shift, four-state reset simulation, flat timing; path reports, timing excerpts and pictures |
+| `scripts/` | the project's own checks: floorplan, keep-out, manufacturing grid, strict antennas, trunks, scan shift, four-state reset simulation, flat timing, hold through the views, decaps, spare cells; path reports, timing excerpts and pictures |
 | `tests/` | the four-state bench, and in `tests/cases/` the bad inputs that each own check must catch |
 | `runs/` | run table, run records and layout pictures |
 
@@ -74,6 +78,8 @@ Required tools, as installed on the project's machines: `signoff` (the project's
 | `make scan-shift`, `make scan-shift-test` | scan shift through every chain of netlists written from the databases named by `CHECK_PART_DB` and `CHECK_TOP_DB`, and its bad case |
 | `make flat-timing`, `make flat-timing-test`, `make flat-timing-apart-test` | flat timing of the top with the partition's netlist in each instance, at the slow and fast corners, with the SPEFs of both levels' sign-off runs joined at the partition pins (`scripts/flat_spef.py`) and the top's port references; fails on negative slack or on a net at a partition pin that carries less wire than the top's and the partition's part of it together; its bad cases: the two SPEFs swapped, and the two read apart |
 | `make view-hold`, `make view-hold-test` | hold at the fast corner through both levels' timing views and earliest models against flat timing, at the top's output ports and at the top's endpoints of paths out of the partitions (flat timing's variables as in `make signoff`); fails when a view reads more than 1 ps above flat timing; its bad case: earliest models 57 ps late |
+| `make part-decap`, `make top-decap`, `make part-decap-test`, `make top-decap-test` | decap report of each routed level (`scripts/decap_report.tcl`, with sign-off's power per instance): the level's decap capacitance against its bar and each strap tile's decap against its switched charge; its bad cases: the decaps of a 200 um square taken out, and a power table cut off in its last row |
+| `make part-spares`, `make top-spares`, `make spares-test` | spare-cell report of each routed level (`scripts/spare_report.tcl`): clusters against the mix, ties, and the farthest distance to a spare of each type against the level's bound; its bad case: an inner cluster taken out, one spare input moved to a signal net and one left open |
 | `make pictures`, `make pictures-routed` | layout pictures in `runs/` |
 | `make ci` | what CI runs (`.ci/run`), about 20 minutes |
 
