@@ -318,7 +318,16 @@ proc route_alone {mode names base {route_args {}}} {
   set ::env(TRUNK_WIRES) $base.wires
   set ::env(TRUNK_DRC) $base.rpt
   set ::env(TRUNK_ARGS) $route_args
-  exec openroad -threads [ord::thread_count] -exit -no_init -log $base.log flow/common/trunk_alone.tcl > $base.out 2>@1
+  # a session that has not ended within an hour fails the stage instead of holding the flow: in run 32 one worker
+  # of the router's guides-tiles pass, whose box ran 3,900 um along the top's strip, made no progress for an hour
+  if {[catch {exec timeout 3600 openroad -threads [ord::thread_count] -exit -no_init -log $base.log \
+                flow/common/trunk_alone.tcl > $base.out 2>@1} message options]} {
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] == 124} {
+      utl::error FLW 128 "the router's session $base.log did not end within an hour"
+    }
+    return -options $options $message
+  }
   file delete $base.odb
 
   set wires [open $base.wires]

@@ -17,7 +17,11 @@ seed_decaps 10.0
 # so it leaves them alone and repair_design buffers them afterwards
 set partition_nets [get_nets -of_objects [get_pins {u_part*/scan_en u_part*/test_mode u_part*/core_rst_n}]]
 set_dont_touch $partition_nets
-global_placement -density 0.6 -timing_driven
+# the strip's logic gathers in its lowest rows, beside the partitions' north pins: at a target density of 0.6, run 32
+# placed 26,800 um2 of cells in the 12.6 um band just above the pins, about twice as much as in each band above it,
+# and the router's conflicts gathered there; a target of 0.45 with the routability mode spreads it (the strip's rows
+# are 16% full)
+global_placement -density 0.45 -timing_driven -routability_driven
 unset_dont_touch $partition_nets
 place_feeds
 
