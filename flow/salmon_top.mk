@@ -125,13 +125,13 @@ $(TOP_BUILD)/8_droute.odb: $(TOP_BUILD)/7_groute.odb $(TOP_BUILD)/stamps/8_drout
 
 top-reroute: $(TOP_BUILD)/9_route.odb
 
-$(TOP_BUILD)/stamps/9_route.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_FLOW)/reroute.tcl flow/common/parasitics.tcl flow/common/decap.tcl
+$(TOP_BUILD)/stamps/9_route.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_FLOW)/reroute.tcl $(TOP_FLOW)/guide_pieces.tcl flow/common/parasitics.tcl flow/common/decap.tcl
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_droute.odb $(TOP_BUILD)/stamps/9_route.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/9_route.log $(TOP_FLOW)/reroute.tcl
 
 top-finish: $(TOP_BUILD)/10_final.odb
 
-$(TOP_BUILD)/stamps/10_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/finish.tcl flow/common/decap.tcl \
+$(TOP_BUILD)/stamps/10_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/guide_pieces.tcl flow/common/decap.tcl \
   flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/rebuffer_chains.tcl flow/common/parasitics.tcl
 $(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/9_route.odb $(TOP_BUILD)/stamps/10_final.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/10_final.log $(TOP_FLOW)/finish.tcl
@@ -139,7 +139,7 @@ $(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/9_route.odb $(TOP_BUILD)/stamps/10_final
 top-eco: $(TOP_BUILD)/11_final.odb
 
 # the last slew and capacitance misses, repaired on the finished database's extracted wires
-$(TOP_BUILD)/stamps/11_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl scripts/spef_split.py $(TOP_FLOW)/trunk_rule.tcl flow/common/decap.tcl \
+$(TOP_BUILD)/stamps/11_final.sha: STAMP_INPUTS = $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/stage.tcl flow/common/trunk_route.tcl flow/common/trunk_alone.tcl $(TOP_SDC) constraints/grade1.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/guide_pieces.tcl $(TOP_FLOW)/extract.tcl scripts/spef_split.py $(TOP_FLOW)/trunk_rule.tcl flow/common/decap.tcl \
   flow/common/repair_limits.tcl flow/common/trunk_guides.tcl flow/common/parasitics.tcl
 $(TOP_BUILD)/11_final.odb: $(TOP_BUILD)/10_final.odb $(TOP_BUILD)/stamps/11_final.sha
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/11_final.log $(TOP_FLOW)/eco.tcl

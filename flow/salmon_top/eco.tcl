@@ -3,6 +3,7 @@ source flow/common/repair_limits.tcl
 source flow/common/trunk_guides.tcl
 source $::env(TOP_FLOW)/trunk_rule.tcl
 source flow/common/trunk_route.tcl
+source $::env(TOP_FLOW)/guide_pieces.tcl
 source flow/common/decap.tcl
 read_corners
 read_db $::env(TOP_BUILD)/10_final.odb
@@ -256,7 +257,7 @@ proc route_changes {before drc} {
   }
   utl::info FLW 83 "[dict size $nets] nets routed again"
   route_trunks [file rootname $drc]_trunks.rpt
-  route_held -output_drc $drc -verbose 1
+  route_pieces -output_drc $drc -verbose 1
   release_trunks
   set round 0
   while {[check_antennas] && $round < 2} {
@@ -265,7 +266,7 @@ proc route_changes {before drc} {
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
     unroute_changed_trunks $pins
     route_trunks [file rootname $drc]_trunks.rpt
-    route_held -output_drc $drc -verbose 1
+    route_pieces -output_drc $drc -verbose 1
     release_trunks
     incr round
   }

@@ -3,6 +3,7 @@ source flow/common/repair_limits.tcl
 source flow/common/trunk_guides.tcl
 source flow/common/rebuffer_chains.tcl
 source flow/common/trunk_route.tcl
+source $::env(TOP_FLOW)/guide_pieces.tcl
 source flow/common/decap.tcl
 read_corners
 read_db $::env(TOP_BUILD)/9_route.odb
@@ -115,7 +116,7 @@ foreach net [dict keys $nets] {
 utl::info FLW 52 "$changed cells added or resized, [dict size $nets] nets routed again"
 set route_args [list -output_drc $::env(TOP_BUILD)/10_route_drc.rpt -verbose 1]
 route_trunks $::env(TOP_BUILD)/10_trunks_drc.rpt
-route_held {*}$route_args
+route_pieces {*}$route_args
 release_trunks
 set round 0
 while {[check_antennas] && $round < 2} {
@@ -124,7 +125,7 @@ while {[check_antennas] && $round < 2} {
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
   unroute_changed_trunks $pins
   route_trunks $::env(TOP_BUILD)/10_trunks_drc.rpt
-  route_held {*}$route_args
+  route_pieces {*}$route_args
   release_trunks
   incr round
 }

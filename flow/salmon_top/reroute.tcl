@@ -1,5 +1,6 @@
 source $::env(TOP_FLOW)/stage.tcl
 source flow/common/trunk_route.tcl
+source $::env(TOP_FLOW)/guide_pieces.tcl
 source flow/common/decap.tcl
 read_corners
 read_db $::env(TOP_BUILD)/8_droute.odb
@@ -11,27 +12,13 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 # the router keeps the wires that it finds and routes only nets without them, so every net in a conflict
 # that the first passes left goes back to its guides, the nets on the clock rule aside, which stay as routed
 # and are held
-set block [ord::get_db_block]
-set report [open $::env(TOP_BUILD)/8_droute_drc.rpt]
-set conflicts {}
-foreach line [split [read $report] \n] {
-  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-    foreach source $sources {
-      if {[regexp {^net:(.*)$} $source -> name]} {
-        dict set conflicts $name 1
-      }
-    }
-  }
-}
-close $report
 set held {}
 foreach net [concat [trunk_nets] [edge_nets]] {
   dict set held [$net getName] 1
 }
 set cleared 0
-foreach name [dict keys $conflicts] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $held $name]} {
+foreach net [violation_nets $::env(TOP_BUILD)/8_droute_drc.rpt] {
+  if {[$net getWire] ne "NULL" && ![dict exists $held [$net getName]]} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
@@ -40,7 +27,7 @@ utl::info FLW 51 "$cleared nets in conflict routed again"
 
 set route_args [list -output_drc $::env(TOP_BUILD)/9_route_drc.rpt -verbose 1]
 route_trunks $::env(TOP_BUILD)/9_trunks_drc.rpt
-route_held {*}$route_args
+route_pieces {*}$route_args
 release_trunks
 
 # long nets that the router moved up or down can break the antenna rule again
@@ -51,7 +38,7 @@ while {[check_antennas] && $round < 2} {
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
   unroute_changed_trunks $pins
   route_trunks $::env(TOP_BUILD)/9_trunks_drc.rpt
-  route_held {*}$route_args
+  route_pieces {*}$route_args
   release_trunks
   incr round
 }
