@@ -205,11 +205,25 @@ proc delay_hold_endpoints {margin prefix} {
   }
   set delays 0
   foreach name $endpoints {
-    set pin [get_pins $name]
-    if {[get_property $pin slack_max] < 0.5} {
+    set pin [get_pins -quiet $name]
+    set port [get_ports -quiet $name]
+    if {[llength $pin] == 1} {
+      set endpoint $pin
+    } elseif {[llength $port] == 1} {
+      set endpoint $port
+    } else {
+      utl::error FLW 135 "hold endpoint $name is neither one pin nor one port"
+    }
+    if {[get_property $endpoint slack_max] < 0.5} {
       continue
     }
-    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name ${prefix}_$delays
+    if {[llength $pin] == 1} {
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name ${prefix}_$delays
+    } else {
+      # an output port (run 33: rpt_data, +0.092 ns): the delay cell goes between the port's buffer and the port
+      set net [[[ord::get_db_block] findBTerm $name] getNet]
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name ${prefix}_$delays
+    }
     incr delays
   }
   utl::info FLW 85 "$delays delay cells at endpoints under the hold margin of $margin ns"

@@ -1,0 +1,82 @@
+Run 33: the top's routing stall traced, and release 1.5
+=======================================================
+
+Run 32's top stopped making progress in its reroute stage. This record traces that stall on run 32's own
+database, gives the two trials that followed, and then run 33, which took release 1.5 through sign-off at both
+levels.
+
+The stall in run 32's reroute stage
+-----------------------------------
+
+The reroute stage routes the nets of the detailed-route stage's conflicts again, then checks antennas, adds
+diodes and routes once more in a session of its own (``route_held``). That last session stalled. Its input
+database (``9_route_drc_rest.odb``, left behind when the run was stopped) was routed again with the same
+arguments and 8 threads, and the stall came back at the same point: 1,615 violations after the first pass, 90
+and 73 after the next two, then the fourth pass (the router's "guides tiles" iteration) with one thread busy in
+``drt::FlexGCWorker::Impl::initNet_pins_polygonCorners_helper`` (gdb) and no progress. The router is
+deterministic here: a second run gave the same counts.
+
+Compared with the database that the detailed-route stage wrote, the session's input had 51 antenna diodes more
+and 279 decaps fewer, and no cell had moved; 7 trunk nets had been routed again in the diode round. Of the 1,615
+violations after the first pass, 1,283 lay between y = 925 and 975 um, the rows just above the partitions'
+north edge (921.06 um). With ``-drc_report_iter_step 1`` the 73 violations left before the fourth pass lay
+between y = 933 and 1,026 um and x = 468 and 3,745 um, shorts and spacing between long nets of the strip
+(``threshold``, ``ratio``, ``shot_offsets``, ``cand_data``, ``wave_data`` and their buffered nets).
+
+The router's guides-tiles pass (OpenROAD's ``FlexDR::guideTilesFlow``, read in its public source) makes one
+tile of each global-route guide of a net in a violation that crosses the violation, and merges tiles of one
+direction that overlap. Those guides of the named nets, gathered and merged in the same way by a script on
+the session's input, gave 11 tiles; the largest ran 3,902.4 by 43.2 um (x = 396.0 to 4,298.4, y = 928.8 to
+972.0 um), nearly the strip's whole width (the script left out the nets whose names carry brackets, so the tile
+is at least that large). The design-rule worker of such a tile merges each net's fixed shapes per layer, and
+along 3,900 um the supply rails carry the supply fingers of every cell and decap in six rows
+(``sg13g2_decap_8`` adds four Metal1 rectangles to VDD and five to VSS). That the polygon-corner step is slow
+on such polygons is read from the source's structure, not measured.
+
+Where the strip's cells sit
+---------------------------
+
+The top's placement put its logic in the strip's lowest rows. In run 32's placement database the 12.6 um band
+above the pins held 26,812 um2 of cells, against 10,000 to 19,000 um2 in each band of the same height above it:
+the feed registers (``place_feeds`` moves each beside the partition pin it drives) and the packer's queues. The
+global placement's target density was 0.6, with the strip's rows 16% full.
+
+Trial 33a: the spread placement
+-------------------------------
+
+Trial 33a ran the top from placement (the partition and views of run 32) with a target density of 0.45 and the
+placer's routability mode (commit ``c0e2dd3``). The band fell to 21,664 um2, the global route's wire length
+from 2,672,942 to 2,487,988 um, and the violations after the detailed-route stage's two passes from 2,554 to
+1,573 (in the band y = 925 to 950 um, 689 to 316). Its reroute stage reached the diode round, whose session
+went 499, 26, 11 violations and then stalled in the same function, in its guides-tiles pass. The trial was
+stopped.
+
+Trial 33b: a channel above the partitions
+-----------------------------------------
+
+Trial 33b kept eight rows above the partitions free during global placement, so that only the feed registers
+moved there. The band held 11,544 um2 of cells, but the detailed-route stage still ended at 1,543 violations,
+now between y = 950 and 1,000 um. Most were on Metal2 (874) and Metal5 (465): the congestion is in the long
+nets across the strip, not in the cells' pins. The channel was dropped and the trial stopped at its reroute
+stage.
+
+Bounded passes, and cut guides
+------------------------------
+
+On trial 33a's stalled session input, routing with ``-droute_end_iter 2`` (three passes, all on tiles of a fixed
+size) ended at 11 violations, and a second call in the same session ended at 22, with its last two passes
+changing nothing. Taking the wires off the nets in the violations between such calls gave 16, 21 and 23 nets in
+violations after three calls. Neither converges, and neither was kept.
+
+Cutting every guide of a net off the clock rule into pieces of at most three global-route cells (21.6 um)
+before the same session gave 503, 28 and 10 violations after the first three passes, and the guides-tiles pass
+then ended at no violation; the session took 241 s. The pieces cover the same global-route cells as the guides
+they replace. This is ``flow/salmon_top/guide_pieces.tcl`` (commit ``585b590``), called before every routing
+of the top's reroute, finish and ECO stages, since their incremental global routes and the diode rounds draw
+long guides again. The trunks keep their own guides.
+
+Two more changes came with it. The reroute stage read the conflict report's net names as a Tcl list, which
+drops the backslashes of escaped bus names, and so never found the bus nets in conflict: with the names split
+on blanks, run 32's report gives 1,701 nets to route again, 353 of them bus nets that the stage had left as they
+were (it routed 1,348 again). And a router session that
+has not ended within an hour now fails its stage (``FLW 128``) instead of holding the flow (``c0e2dd3``).
