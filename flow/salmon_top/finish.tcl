@@ -130,6 +130,11 @@ while {[check_antennas] && $round < 2} {
   incr round
 }
 
+# the fill is placed from the detailed placer's own copy of the cells, which a legalization or a check reads, so
+# the decaps of a refill after the last legalization are read in by a check first: run 33's ECO closing round
+# stopped on 63 fill cells over such decaps (DPL-0033), and on run 33's finished database the fill went over all
+# 229 decaps of a refill without the check and over none with it
+check_placement
 filler_placement $plain_fill_cells
 global_connect
 check_placement -verbose

@@ -25,6 +25,59 @@ global_placement -density 0.45 -timing_driven -routability_driven
 unset_dont_touch $partition_nets
 place_feeds
 
+# The core reset synchronizer's output, through the test-mode gate after it, reaches the reset pins of all four
+# partitions. The placer put the synchronizer near the die's west edge (x = 330 to 500 um in runs 32 and 33),
+# 4 mm from the east partition's pin, and the paths to the partitions' reset pins missed setup at global route
+# by 0.53 ns in run 32 and 0.74 ns in run 33. The synchronizer, the gate that drives
+# the partitions' reset net and the gates between them that drive nothing else go to the middle of the four
+# reset pins, right above them, where the farthest pin is 2 mm away; legalization settles them from there.
+proc place_reset_driver {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins_x 0
+  for {set p 0} {$p < 4} {incr p} {
+    set iterm [[$block findInst u_part$p] findITerm core_rst_n]
+    set pins_x [expr {$pins_x + [[$iterm getBBox] xMin]}]
+  }
+  set net [$iterm getNet]
+  set driver ""
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      set driver [$load getInst]
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 136 "the partitions' reset net [$net getName] has no driving cell"
+  }
+  set cells [list $driver]
+  foreach input [$driver getITerms] {
+    set in_net [$input getNet]
+    if {![$input isInputSignal] || $in_net eq "NULL" || [llength [$in_net getITerms]] != 2} {
+      continue
+    }
+    foreach pin [$in_net getITerms] {
+      if {[$pin isOutputSignal] && ![[[$pin getInst] getMaster] isSequential]} {
+        lappend cells [$pin getInst]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match u_core_reset_sync.* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  if {[llength $cells] < 3} {
+    utl::error FLW 137 "the core reset synchronizer's flip-flops were not found"
+  }
+  set x [expr {$pins_x / 4}]
+  set y [expr {[[[$block findInst u_part0] getBBox] yMax] + 20 * $dbu}]
+  foreach cell $cells {
+    $cell setLocation $x $y
+  }
+  utl::info FLW 138 "[llength $cells] cells of the core reset synchronizer moved to [expr {$x / double($dbu)}] um"
+}
+place_reset_driver
+
 # one tie cell beside each load, once the loads have their places
 repair_tie_fanout */sg13g2_tielo/L_LO
 repair_tie_fanout */sg13g2_tiehi/L_HI
