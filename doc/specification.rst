@@ -272,6 +272,8 @@ Clock gates are ``sg13g2_slgcp_1`` cells behind the ``salmon_clock_gate`` wrappe
 
 Every clock net above the leaves, and every top net to a partition's clock pin, is a trunk. A trunk is routed at twice the minimum width and spacing on Metal4 and Metal5 and should leave those layers only within 6 um of one of its pins. The detailed router follows neither its guides nor the clock layer range, so at both levels the trunks are routed before every other net, alone, with Metal4 and Metal5 as the routing layers and the layers below open only to the via stacks at their pins. While the rest is routed, each held trunk stands in as obstructions of its own shapes, because the router would read a stored wire of the trunk rule at the default width, and its wire is put back for extraction. The detailed router reads the design at its first call in a session and later takes up changed instances and nets but not obstructions, so only the first routing of the other nets in a session runs in it; every later one (after a diode or hold repair) runs in a session of its own on the database as it stands, and the wires it changed are read back. Every later stage that routes again holds the trunks the same way, and a trunk whose pins change (a new buffer or diode) is routed alone again first. Nets to a port or an SRAM's clock pin (edge nets) are routed alone after the trunks, on Metal2 to Metal5 with Metal2 and Metal3 blocked outside 3 um windows at their pins, and then held too. The partition's pin placer stacks a Metal2 and a Metal4 pin on each slot of the north edge, so a clock pin among them could reach Metal4 only over its neighbours' exits: the partition's ``core_clk`` pin therefore stands alone on Metal4, in the middle of the north pin range, with no other pin within 5 um, and a buffer beside it drives the tree. Both levels source the same trunk procedure.
 
+At the top, the other nets are routed on global-route guides cut into pieces of at most three global-route cells (21.6 um; ``flow/salmon_top/guide_pieces.tcl``, before each routing of the reroute, finishing and ECO stages). The detailed router's later passes, once few violations are left, can work on tiles cut from the guides of the nets in those violations, merged where guides of one direction overlap. Along the strip above the partitions, where the long nets between the partitions and the strip's logic run side by side, such a tile ran 3,902 by 43 um, and the router's design-rule set-up of that tile made no progress for over an hour in run 32; trial 33a stalled at the same step. The pieces cover the same cells as the guides they replace. A routing session that has not ended within an hour stops its stage with an error.
+
 In the partition each cell with a pin on a trunk (tree buffers, delay buffers, clock gates and the root buffer) is placed with 2 sites (0.96 um) of padding on each side at every legalization from the clock tree on. The size follows from the via stack at a clock pin. Its Metal2 and Metal3 landings must meet the minimum area of 0.144 um2 at 0.2 um width, so each is 0.72 um long, and on Metal3, whose tracks run along the row, it keeps another net's wire centre 0.36 + 0.21 + 0.10 = 0.67 um away. A neighbour's pin then needs its access via one Metal2 pitch (0.48 um) beyond that, 1.15 um from the clock pin's centre. A via on a clock pin lies at least 0.29 + 0.145 = 0.435 um from its cell's edge (the ``X`` pin of ``sg13g2_buf_8`` comes within 0.29 um of it), and other pins come within 0.105 um of theirs. That leaves 1.15 - 0.435 - 0.105 = 0.61 um to be found in padding, which one site (0.48 um) does not give and 2 sites do.
 
 Sign-off holds every register clock pin to 150 ps of slew at the typical corner, and the top's ECO stage times the slow and fast corners only. A buffer's output slew is 1.54 times as long at the slow corner as at the typical one (``sg13g2_buf_8`` into 0.19 pF), a wire's degradation about 1.12 times, so the stage holds clock pins to 0.16 ns at the slow corner, which stands for at most 143 ps at the typical one (the pin that missed in run 21 read 197.5 ps slow against 150.9 ps typical, run 22). A leaf with a pin above that gets a ``sg13g2_buf_8`` at the centroid of those pins when they lie more than 100 um from its driver, and otherwise its driver one size larger. The ECO stage extracts its layout in a session of its own, so that its later routing sessions read the router's wires rather than the extractor's ordering of them, and each of its closing rounds also routes again, from scratch, any net whose extraction leaves some of its pins outside the driver's network (``scripts/spef_split.py``), since sign-off reads such a net with partial parasitics although its wire is whole (run 26, trial T2).
@@ -340,7 +342,7 @@ Floorplan
 
 The partition's core is sized from the first synthesis at 52% utilization (cells and SRAMs over the core), near 3:2: 293,750 um2 of cells and 279,542 um2 of SRAM give 1285.92 by 858.06 um (synthesis of the RTL frozen at ``6840ae9``, runs 7 and 8). The outline was fixed at that freeze, so later netlists keep it: the die is 1305.12 by 880.74 um (1,149,471 um2 against the goal of 1,150,000), and the top's die 6,759,271 um2 against 6,760,000. The three SRAMs form a stack in the northeast. ``u_wave_buffer0`` sits at the north edge with its pins facing south, ``u_wave_buffer1`` is flipped below it so that the two face each other across an 80 um pin channel, and ``u_cand_list`` sits below with its pins facing south into the merge and packing logic. The northwest part holds the north-edge pins, the read ports and the sampled settings. The delay lines and their selectors are held in a band along the south edge, channel 0 to the west and channel 1 to the east above their own ``adc_data`` pins, at least 60 um from any SRAM halo, so they keep Metal1 to Metal4 to themselves. Signals use Metal1 to Metal5. The grid has Metal1 rails, vertical TopMetal1 stripes and horizontal Metal5 stripes that also cross the SRAMs' Metal4 supply bars, and the partition's supply pins are on TopMetal1.
 
-The top's die is 5394.24 by 1253.06 um. The four partitions stand in a row along the south edge, 28.8 um apart and in the same orientation, each directly above its 32 ADC pins. The strip along the north edge holds the top's logic, the report buffer and the offset-code table, with the register port's pins on the west edge and the report pins near the middle of the north edge. The northeast keep-out for the process and temperature monitor is a square of 250.615 um (one fifth of the die height, rounded up to the 5 nm manufacturing grid, so that its edges and the stripes that end at it lie on the grid) with no rows, cells, stripes or routing below TopMetal1, and the fire outputs leave on the east edge just below it. The top grid has Metal1 rails in the strip, TopMetal1 and TopMetal2 stripes, TopMetal2 joined to each partition's TopMetal1 pins, and a Metal5 macro grid over both top SRAMs with stripes over their ``VDD!`` and ``VDDARRAY!`` bands.
+The top's die is 5394.24 by 1253.06 um. The four partitions stand in a row along the south edge, 28.8 um apart and in the same orientation, each directly above its 32 ADC pins. The strip along the north edge holds the top's logic, the report buffer and the offset-code table, with the register port's pins on the west edge and the report pins near the middle of the north edge. The core reset synchronizer and the gate that drives the partitions' reset net are placed in the middle of the four partitions' reset pins, just above them (``place_reset_driver`` in ``flow/salmon_top/place.tcl``): placed freely they sat near the west edge, 4 mm from the east partition's pin, and those paths missed setup (run 33). The northeast keep-out for the process and temperature monitor is a square of 250.615 um (one fifth of the die height, rounded up to the 5 nm manufacturing grid, so that its edges and the stripes that end at it lie on the grid) with no rows, cells, stripes or routing below TopMetal1, and the fire outputs leave on the east edge just below it. The top grid has Metal1 rails in the strip, TopMetal1 and TopMetal2 stripes, TopMetal2 joined to each partition's TopMetal1 pins, and a Metal5 macro grid over both top SRAMs with stripes over their ``VDD!`` and ``VDDARRAY!`` bands.
 
 Strip height
 ^^^^^^^^^^^^
@@ -376,7 +378,7 @@ The column under the report buffer is built up as follows.
 
 The code table (``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 by 118.78 um) has the same height, so both SRAMs stand in one row.
 
-The logic rows follow from the placer's density target of 0.6 (``global_placement -density 0.6`` in ``flow/salmon_top/place.tcl``). In run 9's placement (``build/salmon_top/5_place.odb``) the strip holds 242,816 um2 of cells. Of these, 117,557 um2 lie below the SRAM halo between the westmost report pin (x = 2387.42 um) and the east edge of the report buffer (x = 3519.94 um), a column 1132.52 um wide. At 0.6 they need 117,557 / (0.6 × 1132.52) = 173.0 um of rows, which is rounded up to 46 rows. Spread over the whole core width of 5383.68 um, all the strip's cells would need only 75 um, so the column and not the total area sets the height.
+The logic rows follow from the placer's density target of 0.6 (``global_placement -density 0.6`` in ``flow/salmon_top/place.tcl``). In run 9's placement (``build/salmon_top/5_place.odb``) the strip holds 242,816 um2 of cells. Of these, 117,557 um2 lie below the SRAM halo between the westmost report pin (x = 2387.42 um) and the east edge of the report buffer (x = 3519.94 um), a column 1132.52 um wide. At 0.6 they need 117,557 / (0.6 × 1132.52) = 173.0 um of rows, which is rounded up to 46 rows. Spread over the whole core width of 5383.68 um, all the strip's cells would need only 75 um, so the column and not the total area sets the height. Since run 33 the placer's target is 0.45, with its routability mode (``flow/salmon_top/place.tcl``): at 0.6 the strip's logic gathered in its lowest rows, beside the partitions' pins, and the router's conflicts with it. The height was not derived again for 0.45, at which the column's cells of run 9 would need 230.7 um of rows, more than the 194.18 um band; the placer then spreads them beyond the column's width.
 
 The SRAMs' signal pins (346 on the report buffer, 186 on the code table) are Metal2 pins on their south edge, facing the logic rows. No channel is kept free below the halo, because the pins are reached on Metal2 from the rows below and their fan-out runs on the horizontal layers above the rows. That fan-out is part of the routing figure below.
 

@@ -80,3 +80,61 @@ drops the backslashes of escaped bus names, and so never found the bus nets in c
 on blanks, run 32's report gives 1,701 nets to route again, 353 of them bus nets that the stage had left as they
 were (it routed 1,348 again). And a router session that
 has not ended within an hour now fails its stage (``FLW 128``) instead of holding the flow (``c0e2dd3``).
+
+Run 33
+------
+
+Run 33 is ``make -j 2 signoff`` from a clean checkout of ``c0e2dd3`` with ``build/`` linked to an empty folder,
+from 03:45:22. The partition passed its whole sign-off at 04:36, with every figure equal to run 32's (setup
++0.448 ns, hold +0.099 ns, 34.44 mW, 28,213 placed cells, 1,408,552 um of wire): the partition's flow is the
+same, and the router and placer repeat exactly at a fixed thread count. The top reached the reroute stage's
+diode round, where its session stalled as trial 33a's had (the same placement), and was stopped at 04:52.
+
+The build was then continued in the same folder, each time from a newer commit, with ``make -j 2 signoff``; the
+content stamps restarted the top at the first stage whose inputs had changed, and left the partition as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - commit
+     - top restarted at
+     - outcome
+   * - 05:10
+     - ``585b590`` (guide pieces)
+     - reroute
+     - reroute, finishing and ECO stages routed; the ECO stopped on an output port among its hold endpoints
+   * - 05:40
+     - ``5f5e4c0`` (port endpoints)
+     - ECO
+     - the ECO's closing round stopped on 63 fill cells over refill decaps (DPL-0033)
+   * - 06:03
+     - ``70c3e0d`` (reset driver, fill check)
+     - placement
+     - see below
+
+With the guide pieces the reroute stage's diode round routed in 5 minutes: 480, 27 and 10 violations, then the
+guides-tiles pass to none. Its first routing, of the 1,152 nets in conflict, ended at no violation after seven
+passes. The finishing stage ended at setup -0.504 ns (its own extraction), its worst paths those from the core
+reset synchronizer (``u_core_reset_sync.stage2_q``) to the partitions' ``core_rst_n`` pins, which its repair
+could not mend.
+
+The reset paths into the partitions
+-----------------------------------
+
+The partition's timing view asks for ``core_rst_n`` 3.61 ns before ``core_clk`` at the slow corner, where trial
+32a's partition asked for 2.53 ns. Timed alone on run 33's partition with sign-off's extraction, the binding path
+runs from ``core_rst_n`` through five ``sg13g2_buf_1`` fan-out buffers (2.55 ns) and four wire buffers to the
+gate input of ``u_channel1.u_clock_gate``, whose clock arrives 0.49 ns after the partition's clock pin:
+3.91 ns of data, 0.19 ns of setup. The top's synchronizer is clocked 4.35 ns after the clock source, the
+partitions' clock pins 1.61 ns after it, so after the 0.25 ns of uncertainty the top has 1.87 ns from the synchronizer's
+clock to each pin.
+
+Placed freely, the synchronizer sat near the west edge, 4 mm from the east partition's pin. Trial 33c and the
+last part of run 33 move it, with the gate that drives the partitions' reset net and the inverter between them,
+to the middle of the four pins (``place_reset_driver``, ``70c3e0d``). At global route the reset paths then missed
+by 0.118 ns instead of 0.743 ns. After routing, the finishing stage read -0.419 ns: the synchronizer's output also
+feeds the scan input of the next flip-flop of its chain (``u_reg_bridge.access_wdata[28]``), which stayed near
+the west edge, and the 2 mm wire to it raised the synchronizer's clock-to-output from 0.42 to 0.69 ns. A buffer
+beside the synchronizer for that scan load would give back about 0.27 ns, not enough to close the path; the
+partition's own reset tree has to be faster.
