@@ -347,3 +347,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - partition 415,969
      - partition 28,213
      - ``r32_release_signoff.rst``
+   * - 33
+     - top routing stall traced (guide pieces), trials 33a to 33c; ``make -j 2 signoff`` from ``c0e2dd3``, continued in its build at ``585b590``, ``5f5e4c0`` and ``70c3e0d``
+     - partition signed off (figures of run 32); top: sign-off fails on ``slack`` alone
+     - partition +0.448, top -0.383 on four reset paths into the partitions, +0.157 elsewhere (sign-off)
+     -
+     - partition +0.099, top +0.072 (sign-off)
+     -
+     - 0 at both levels; trunk reports 0; strict antenna deck 10 markers; top decap report 6 tiles without decap
+     - top 308,280
+     - top 18,184
+     - ``r33_release_signoff.rst``

@@ -138,3 +138,34 @@ feeds the scan input of the next flip-flop of its chain (``u_reg_bridge.access_w
 the west edge, and the 2 mm wire to it raised the synchronizer's clock-to-output from 0.42 to 0.69 ns. A buffer
 beside the synchronizer for that scan load would give back about 0.27 ns, not enough to close the path; the
 partition's own reset tree has to be faster.
+
+Run 33's sign-off and own checks
+--------------------------------
+
+The top was laid out from placement at ``70c3e0d`` from 06:03; its ECO ended at 07:13 with two closing rounds
+(no pin over a limit, hold +0.072 ns). ``make -j 2 signoff`` then ended at 08:09 with exit 2::
+
+   SIGNOFF FAIL salmon_top (not signed off): 27 passed; failed: slack, levels; not applicable: lock, frozen, rebuilt, faults, record
+
+``slack``: setup -0.3825 ns at the slow corner from ``u_core_reset_sync.stage2_q`` to ``u_part0/core_rst_n``;
+4 of 4,755 endpoints miss (``u_part0`` -0.383, ``u_part3`` -0.299, ``u_part2`` -0.285, ``u_part1`` -0.101 ns),
+every other path meets setup by at least +0.157 ns, and hold is met by +0.072 ns. ``levels`` failed on run 32's
+pending row ``salmon_top:levels``, under which nothing failed any more; the row is replaced by one for the
+reset paths. DRC (2,750 s), LVS, routing and antennas pass; 18,184 placed cells, 159.82 mW, IR drop 0.187%.
+``--record`` wrote the top's figures into the build's own copy of ``runs/signoff.csv``; the committed file
+keeps run 28's top rows, since release 1.5's top is not signed off.
+
+Own checks in the same ``make signoff`` (``make -k``): the trunk reports find no violation (231 trunk nets in
+the partition, 269 at the top), the keep-out check passes on the top's GDS, the spare reports pass at both
+levels, and scan shift passes through every chain. The partition's decap report passes (842.7 pF against
+800 pF); the top's fails: 3,582.5 pF against its bar of 3,400 pF, but six tiles at y = 858.54 to 934.14 um,
+across the partitions' north edges (x05y12, x06y12, x21y12, x22y12, x53y12, x54y12), switch 0.28 to 0.34 pC a
+cycle and hold no decap. Flat timing with the SPEFs joined reads slow setup +0.157 ns, hold +0.226 ns, and
++0.971 ns of setup into the partitions; fast setup +2.514 ns, hold +0.072 ns. So flat timing does not show the
+reset-path miss that the partition's view gives at sign-off; the difference, 1.35 ns on those paths, was not
+traced. ``make view-hold`` passes at both levels. The strict antenna check of the top's whole GDS fails with 10
+markers, not traced in this run. Every bad case ran fails as it must.
+
+Open after run 33: the partition's reset tree and its budget on ``core_rst_n``, and a new top on it (with a
+buffer beside the synchronizer for its scan load); the top's six tiles without decap at the partitions' north
+edges; the 10 strict-antenna markers; the view against flat-timing difference on the reset paths.

@@ -3,9 +3,9 @@
 # iteration). In the top's strip above the partitions, where the long nets between the partitions and the
 # strip's logic run side by side, such a tile ran 3,902 by 43 um (run 32), and the design-rule set-up of that
 # tile, whose supply rails carry every cell's and decap's supply fingers along its whole length, made no progress
-# for an hour, in run 32 and again in trial 33a. Cut into pieces of at most three global-route cells, the guides
-# cover the same cells and that iteration's tiles stay short: on trial 33a's stalled session it ended at no
-# violation and the whole session took 4 minutes. The trunks keep their own guides (cut_trunk_guides).
+# for over an hour in run 32, and trial 33a stalled at the same step. Cut into pieces of at most three global-route
+# cells, the guides cover the same cells and that iteration's tiles stay short: on trial 33a's stalled session
+# it ended at no violation and the whole session took 4 minutes. The trunks keep their own guides (cut_trunk_guides).
 
 # every guide of a net off the clock rule that runs longer than $gcells cells of the global-route grid is cut
 # at multiples of that length from the grid's origin; the pieces keep the guide's layers and flags

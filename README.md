@@ -6,22 +6,23 @@ Salmon-EDU is the multi-pulse echo detector of an automotive APD lidar receiver.
 
 ## Release 1.5 (in progress, not signed off)
 
-Release 1.5 adds decap cells and spare cells to the base layers of both levels, earliest models to both levels' views, and the report path's change-over fix (commit `d950b20`, with the top bench's five directed tests in `f3b52d7`). Run 32 (`make -j 2 signoff` from a clean checkout of `139f9de`, from 00:42 on 2026-12-24; `runs/r32_release_signoff.rst`) signed off the partition and did not finish the top:
+Release 1.5 adds decap cells and spare cells to the base layers of both levels, earliest models to both levels' views, and the report path's change-over fix (commit `d950b20`, with the top bench's five directed tests in `f3b52d7`). Run 32 signed off its partition and stalled in the top's reroute stage. Run 33 (`runs/r33_release_signoff.rst`) is `make -j 2 signoff` from a clean checkout of `c0e2dd3` at 03:45 on 2026-12-24, continued in the same build at `585b590`, `5f5e4c0` and `70c3e0d`, where the content stamps restarted the top at the first changed stage and left the partition as built. It traced the stall to the detailed router's guides-tiles pass, whose tile along the strip above the partitions ran 3,902 by 43 um, and removed it: the top now routes on global-route guides cut into pieces of at most three global-route cells (`flow/salmon_top/guide_pieces.tcl`), and a router session that does not end within an hour stops its stage. Run 33 also fixed the ECO's hold delay at output ports and its fill over refill decaps, and places the core reset synchronizer between the four partitions.
 
-| `salmon_part` | run 28 (release 1.4) | run 32 |
+| | run 28 (release 1.4) | run 33 |
 |---|---|---|
-| verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
-| setup, slow corner | +0.954 ns | +0.448 ns |
-| hold, fast corner | +0.078 ns | +0.099 ns |
-| power | 33.06 mW | 34.44 mW |
-| static IR drop | 0.107% | 0.100% |
-| placed cells (sign-off's count) | 26,955 | 28,213 |
-| DRC, LVS, antennas, router violations | clean | clean |
-| decap (`scripts/decap_report.tcl`) | none | 842.7 pF against a bar of 800 pF, decap in every switching tile, pass |
-| spares (`scripts/spare_report.tcl`) | none | 52 clusters, farthest spare 171.8 um against 220 um, pass |
-| trunks | 200 nets, no violation | 231 nets, no violation |
+| `salmon_part` verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks (every figure equal to run 32's) |
+| partition setup, hold | +0.954 ns, +0.078 ns | +0.448 ns, +0.099 ns |
+| partition power, IR drop | 33.06 mW, 0.107% | 34.44 mW, 0.100% |
+| `salmon_top` verdict | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: 27 passed, `slack` failed (and `levels`, on the pending row of run 32, now replaced) |
+| top setup, slow corner | +0.145 ns | -0.383 ns on the four paths to the partitions' `core_rst_n`; +0.157 ns on every other path |
+| top hold, fast corner | +0.062 ns | +0.072 ns |
+| top DRC, LVS, antennas, router violations | clean | clean (DRC 2,750 s) |
+| top power, IR drop | 151.50 mW, 0.148% | 159.82 mW, 0.187% |
+| top placed cells (sign-off's count) | 17,020 | 18,184 |
 
-The top stopped first in its detailed-route stage on a fault of the decap refill (fixed in `eed7654`), and the build, continued at `f3b52d7` from that stage, then stopped making progress in the top's reroute stage, where one worker of the detailed router stayed over 40 minutes in its design-rule set-up. No top figure of release 1.5 is measured, and the top's own checks, flat timing and `make view-hold` were not run on it. A trial build of this release's flow before the seeds and the refill (trial 32a) took the top through sign-off with only the pending rows of run 31 failing, setup +0.219 ns at the ECO stage and no pin over a limit; that build is not release 1.5. **Release 1.5 is not signed off.** Release 1.4 stays the signed-off release, buildable from commit `f19bc60`, and it carries the two report-path defects that `d950b20` mends (headers of a word taken at the change-over edge labelled with the next shot, and `STATUS.overrun` set by flagged headers rather than by the cutting swap).
+Own checks on run 33's build (`make signoff`'s list, run after both sign-offs): the partition's decap report passes (842.7 pF against 800 pF) and the top's fails (3,582.5 pF against 3,400 pF, but six tiles at y = 858.54 to 934.14 um, across the partitions' north edges, switch charge and hold no decap); the spare reports pass at both levels; the trunk reports find no violation (231 trunk nets in the partition, 269 at the top); the keep-out check of the top's GDS passes; scan shift passes through every chain (partition 701, 701, 701, 698; top 2804, 2804, 2804, 2792, 678, 678, 677, 91); flat timing with the two levels' SPEFs joined reads slow setup +0.157 ns and fast hold +0.072 ns, and +0.971 ns of setup into the partitions at the slow corner; `make view-hold` passes at both levels (view against flat timing, -36.2 to -19.6 ps at the top's output ports, -9.7 to -4.6 ps out of the partitions), and its bad cases fail as they must; the strict antenna check of the top's whole GDS fails with 10 markers, which were not traced in this run. The bad cases of the decap and spare reports fail as they must.
+
+The top's only miss is on the paths from the core reset synchronizer to the partitions' `core_rst_n` pins. The partition's timing view asks for `core_rst_n` 3.61 ns before its clock at the slow corner, where trial 32a's partition asked for 2.53 ns: inside the partition the pin reaches the gate input of `u_channel1.u_clock_gate` through five `sg13g2_buf_1` fan-out buffers (2.55 ns) and four wire buffers, and that gate's clock arrives early. The top cannot deliver the reset in the 1.87 ns this leaves. The mend belongs in the partition (a faster reset tree, driven by a port budget on `core_rst_n` that the partition's own repair works to) and then a new top; it was not made in this run. `signoff/pending` lists the miss. **Release 1.5 is not signed off.** Release 1.4 stays the signed-off release, buildable from commit `f19bc60`, and it carries the two report-path defects that `d950b20` mends (headers of a word taken at the change-over edge labelled with the next shot, and `STATUS.overrun` set by flagged headers rather than by the cutting swap).
 
 ## Release 1.4
 
