@@ -169,3 +169,7 @@ markers, not traced in this run. Every bad case ran fails as it must.
 Open after run 33: the partition's reset tree and its budget on ``core_rst_n``, and a new top on it (with a
 buffer beside the synchronizer for its scan load); the top's six tiles without decap at the partitions' north
 edges; the 10 strict-antenna markers; the view against flat-timing difference on the reset paths.
+
+The top's layout picture (``runs/salmon_top_route.png``) is run 33's routed database, made by ``scripts/picture.sh``
+as ``make pictures-routed`` runs it, with the partition's own layout in each instance; the partition's picture
+stays run 32's, whose layout run 33 repeated.
