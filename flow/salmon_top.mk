@@ -32,10 +32,12 @@ TOP_PART_EARLY = $(TOP_PART_CORNERS:%=$(TOP_PART_VIEWS)/salmon_part_%_min.lib)
 top-abstract: $(TOP_PART_VIEWS)/salmon_part.lef $(TOP_PART_VIEWS)/salmon_part_slow.lib \
   $(TOP_PART_VIEWS)/salmon_part_typ.lib $(TOP_PART_VIEWS)/salmon_part_fast.lib $(TOP_PART_EARLY)
 
-$(TOP_BUILD)/stamps/views.sha: STAMP_INPUTS = $(TOP_PART_SDC) $(TOP_FLOW)/abstract.tcl flow/common/timing_model.tcl
+$(TOP_BUILD)/stamps/views.sha: STAMP_INPUTS = $(TOP_PART_SDC) $(TOP_FLOW)/views.sdc $(TOP_FLOW)/abstract.tcl \
+  flow/common/timing_model.tcl
 $(TOP_PART_VIEWS)/salmon_part_views.sdc: $(TOP_BUILD)/stamps/views.sha
 	mkdir -p $(TOP_PART_VIEWS)
 	sed '/set_driving_cell/d' $(TOP_PART_SDC) > $@
+	cat $(TOP_FLOW)/views.sdc >> $@
 
 $(TOP_PART_VIEWS)/salmon_part.lef: $(TOP_PART_DB) $(TOP_BUILD)/stamps/views.sha
 	mkdir -p $(TOP_PART_VIEWS)
