@@ -280,6 +280,8 @@ Sign-off holds every register clock pin to 150 ps of slew at the typical corner,
 
 The partition's timing view gives each output the delay of its latest path from ``core_clk``, and an earliest model beside it gives the delay of the earliest path, to be read as the corner's minimum (integration notes, section Views). The top's flow and sign-off read the timing view alone. On the partition of run 22 the two differed by up to 57 ps at the fast corner, without derates. The top's hold margin of 0.1 ns covers such a difference, and flat timing, which reads both levels' netlists and parasitics, remains the check of the boundary.
 
+The partition's timing views are written with ``test_mode`` held at 0 (``flow/salmon_top/views.sdc``, appended to the partition's constraints for its views), because a Liberty view carries one set of arcs for both of the top's modes. The only arcs that ``test_mode`` opens in the partition are those of ``core_rst_n`` to each channel's clock-gate enable, which takes the port reset in test mode (section Resets), and ``test_mode``'s own. Neither top mode times them: functional mode holds ``test_mode`` at 0, and shift mode holds ``core_rst_n`` at 1. Capture in test mode is not a mode of the top's sign-off. Written without the hold, the slow view of run 33's partition asked for ``core_rst_n`` 3.61 ns before the clock, the path through the partition's reset tree to a clock gate, and the top missed setup on it by 0.383 ns, while flat timing, which carries the top's case analysis into the partitions, read +0.971 ns into them. Written with the hold from the same partition, the view asks 1.81 ns, the recovery of the partition's registers, and no other arc changes (``diff`` of the two slow views). ``scan_en`` and the scan ports keep their arcs, which the shift mode times.
+
 Full scan uses muxed scan flip-flops. Chains never mix clock domains, and no chain ends on a synchronizer's first stage. Each partition has four chains. At the top, ``scan_in[k]`` for ``k`` = 0 to 3 passes through chain ``k`` of ``u_part0`` to ``u_part3`` in turn and then to ``scan_out[k]``. Chains 4 to 6 hold the top's ``core_clk`` flip-flops and chain 7 its ``reg_clk`` flip-flops.
 
 Memories
@@ -342,7 +344,7 @@ Floorplan
 
 The partition's core is sized from the first synthesis at 52% utilization (cells and SRAMs over the core), near 3:2: 293,750 um2 of cells and 279,542 um2 of SRAM give 1285.92 by 858.06 um (synthesis of the RTL frozen at ``6840ae9``, runs 7 and 8). The outline was fixed at that freeze, so later netlists keep it: the die is 1305.12 by 880.74 um (1,149,471 um2 against the goal of 1,150,000), and the top's die 6,759,271 um2 against 6,760,000. The three SRAMs form a stack in the northeast. ``u_wave_buffer0`` sits at the north edge with its pins facing south, ``u_wave_buffer1`` is flipped below it so that the two face each other across an 80 um pin channel, and ``u_cand_list`` sits below with its pins facing south into the merge and packing logic. The northwest part holds the north-edge pins, the read ports and the sampled settings. The delay lines and their selectors are held in a band along the south edge, channel 0 to the west and channel 1 to the east above their own ``adc_data`` pins, at least 60 um from any SRAM halo, so they keep Metal1 to Metal4 to themselves. Signals use Metal1 to Metal5. The grid has Metal1 rails, vertical TopMetal1 stripes and horizontal Metal5 stripes that also cross the SRAMs' Metal4 supply bars, and the partition's supply pins are on TopMetal1.
 
-The top's die is 5394.24 by 1253.06 um. The four partitions stand in a row along the south edge, 28.8 um apart and in the same orientation, each directly above its 32 ADC pins. The strip along the north edge holds the top's logic, the report buffer and the offset-code table, with the register port's pins on the west edge and the report pins near the middle of the north edge. The core reset synchronizer and the gate that drives the partitions' reset net are placed in the middle of the four partitions' reset pins, just above them (``place_reset_driver`` in ``flow/salmon_top/place.tcl``): placed freely they sat near the west edge, 4 mm from the east partition's pin, and those paths missed setup (run 33). The northeast keep-out for the process and temperature monitor is a square of 250.615 um (one fifth of the die height, rounded up to the 5 nm manufacturing grid, so that its edges and the stripes that end at it lie on the grid) with no rows, cells, stripes or routing below TopMetal1, and the fire outputs leave on the east edge just below it. The top grid has Metal1 rails in the strip, TopMetal1 and TopMetal2 stripes, TopMetal2 joined to each partition's TopMetal1 pins, and a Metal5 macro grid over both top SRAMs with stripes over their ``VDD!`` and ``VDDARRAY!`` bands.
+The top's die is 5394.24 by 1253.06 um. The four partitions stand in a row along the south edge, 28.8 um apart and in the same orientation, each directly above its 32 ADC pins. The strip along the north edge holds the top's logic, the report buffer and the offset-code table, with the register port's pins on the west edge and the report pins near the middle of the north edge. The core reset synchronizer and the gate that drives the partitions' reset net are placed in the middle of the four partitions' reset pins, just above them (``place_reset_driver`` in ``flow/salmon_top/place.tcl``): placed freely they sat near the west edge, 4 mm from the east partition's pin. The northeast keep-out for the process and temperature monitor is a square of 250.615 um (one fifth of the die height, rounded up to the 5 nm manufacturing grid, so that its edges and the stripes that end at it lie on the grid) with no rows, cells, stripes or routing below TopMetal1, and the fire outputs leave on the east edge just below it. The top grid has Metal1 rails in the strip, TopMetal1 and TopMetal2 stripes, TopMetal2 joined to each partition's TopMetal1 pins, and a Metal5 macro grid over both top SRAMs with stripes over their ``VDD!`` and ``VDDARRAY!`` bands.
 
 Strip height
 ^^^^^^^^^^^^

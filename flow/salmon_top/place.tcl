@@ -27,8 +27,7 @@ place_feeds
 
 # The core reset synchronizer's output, through the test-mode gate after it, reaches the reset pins of all four
 # partitions. The placer put the synchronizer near the die's west edge (x = 330 to 500 um in runs 32 and 33),
-# 4 mm from the east partition's pin, and the paths to the partitions' reset pins missed setup at global route
-# by 0.53 ns in run 32 and 0.74 ns in run 33. The synchronizer, the gate that drives
+# 4 mm from the east partition's pin. The synchronizer, the gate that drives
 # the partitions' reset net and the gates between them that drive nothing else go to the middle of the four
 # reset pins, right above them, where the farthest pin is 2 mm away; legalization settles them from there.
 proc place_reset_driver {} {
