@@ -14,16 +14,16 @@ salmon_part,synth_cells,20856
 salmon_part,timed_endpoints,12468
 salmon_part,wire_length_um,1.40855e+06
 salmon_top,bench_samples_per_cycle,16
-salmon_top,cell_area_um2,287606
+salmon_top,cell_area_um2,308054
 salmon_top,core_area_um2,6.6749e+06
 salmon_top,die_area_um2,6.75931e+06
 salmon_top,excepted_endpoints,336
 salmon_top,exceptions,9
-salmon_top,hold_slack_ns,0.062356
+salmon_top,hold_slack_ns,0.082784
 salmon_top,max_delays_ns,45.422
 salmon_top,period_ns,8.474
-salmon_top,power_mw,151.5
-salmon_top,setup_slack_ns,0.144545
-salmon_top,synth_cells,9844
-salmon_top,timed_endpoints,9788
-salmon_top,wire_length_um,2.1479e+06
+salmon_top,power_mw,159.829
+salmon_top,setup_slack_ns,0.062678
+salmon_top,synth_cells,10088
+salmon_top,timed_endpoints,10046
+salmon_top,wire_length_um,2.18591e+06
