@@ -358,3 +358,25 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - top 308,280
      - top 18,184
      - ``r33_release_signoff.rst``
+   * - 34
+     - partition views with ``test_mode`` held at 0: ``make -j 2 signoff`` from ``a5f8845`` in a copy of run 33's build
+     - partition signed off (figures of run 32); top: every timing item met, ``slack`` failed on the stale pending row alone
+     - partition +0.448, top +0.205 (sign-off)
+     -
+     - partition +0.099 (sign-off)
+     -
+     - 0 at both levels; strict antenna deck 10 markers; top decap report 6 tiles without decap
+     - top 307,619
+     - top 18,182
+     - ``r35_release_signoff.rst``
+   * - 35
+     - decap seeds past rough-placed cells: ``make -j 2 signoff`` from ``53b4116`` in a copy of run 34's build; ``--release`` at both levels
+     - release 1.5: SIGNOFF PASS at both levels, ``--release`` PASS (30 and 31)
+     - partition +0.448, top +0.063 (sign-off)
+     -
+     - partition +0.099, top +0.083 (sign-off)
+     -
+     - 0 at both levels; decap reports pass; strict antenna deck 10 markers (one partition net); ``view-hold`` at the partition pins 7 endpoints under -10 ps
+     - top 308,054
+     - top 18,217
+     - ``r35_release_signoff.rst``
