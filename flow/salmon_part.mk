@@ -79,9 +79,23 @@ $(PART_BUILD)/stamps/5_route.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/rout
 $(PART_BUILD)/5_route.odb: $(PART_BUILD)/5_4_eco.odb $(PART_BUILD)/stamps/5_route.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/5_route.log $(PART_FLOW)/route_repair.tcl
 
+# The flow's antenna check counts the driver's diffusion on every layer, where the kit's deck counts it only
+# above the layer that joins it, so the routed layout is streamed and read with the strict deck, and each gate
+# that it marks gets a diode beside it.
+$(PART_BUILD)/stamps/5_5_antenna.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/antenna.tcl scripts/antenna_strict.sh scripts/antenna_markers.py \
+  flow/common/trunk_route.tcl flow/common/trunk_alone.tcl flow/common/trunk_guides.tcl flow/common/decap.tcl
+$(PART_BUILD)/5_5_antenna.odb: $(PART_BUILD)/5_route.odb $(PART_BUILD)/klayout.lyt $(PART_BUILD)/stamps/5_5_antenna.sha
+	VIEW_KIND=def VIEW_DB=$< VIEW_OUT=$(PART_BUILD)/5_route.def $(PART_OPENROAD) -log $(PART_BUILD)/5_5_def.log flow/views.tcl
+	$(call part_stream,$(PART_BUILD)/5_route.def,$(PART_BUILD)/5_route.gds,$(PART_BUILD)/5_5_gds.log)
+	ANTENNA_THREADS=8 scripts/antenna_strict.sh $(PART_BUILD)/5_route.gds salmon_part $(PART_BUILD)/antenna > $(PART_BUILD)/5_5_strict.txt 2>&1 \
+	  || grep -q '^ANTENNA FAIL .*: [0-9]* markers$$' $(PART_BUILD)/5_5_strict.txt
+	cat $(PART_BUILD)/5_5_strict.txt
+	python3 scripts/antenna_markers.py $(PART_BUILD)/antenna/antenna.lyrdb salmon_part $(PART_BUILD)/5_5_markers.txt
+	ANTENNA_MARKERS=$(PART_BUILD)/5_5_markers.txt $(PART_OPENROAD) -log $(PART_BUILD)/5_5_antenna.log $(PART_FLOW)/antenna.tcl
+
 # the database, DEF and netlist are written together
 $(PART_BUILD)/stamps/6_final.sha: STAMP_INPUTS = $(PART_SETUP) $(PART_FLOW)/finish.tcl flow/common/decap.tcl
-$(PART_BUILD)/6_final.odb: $(PART_BUILD)/5_route.odb $(PART_BUILD)/stamps/6_final.sha
+$(PART_BUILD)/6_final.odb: $(PART_BUILD)/5_5_antenna.odb $(PART_BUILD)/stamps/6_final.sha
 	$(PART_OPENROAD) -log $(PART_BUILD)/6_final.log $(PART_FLOW)/finish.tcl
 
 # extracted parasitics of the final layout, for the partition's timing models
@@ -96,14 +110,17 @@ $(PART_BUILD)/klayout.lyt: $(PART_PLATFORM)/sg13g2.lyt
 	  --lef-files $(PART_PLATFORM)/lef/sg13g2_tech.lef $(PART_PLATFORM)/lef/sg13g2_stdcell.lef $(PART_SRAM_DIR)/lef/$(PART_SRAM).lef \
 	  --map-files $(PART_PLATFORM)/sg13g2.map
 
-# the SRAM's placeholder cells are empty in its own GDS, and the delay-line region has no layer
-$(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb $(PART_BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=salmon_part -rd in_def=$(PART_BUILD)/6_final.def \
+# a DEF of the build folder to GDS; the SRAM's placeholder cells are empty in its own GDS, and the delay-line
+# region has no layer
+part_stream = GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=salmon_part -rd in_def=$(1) \
 	  -rd in_files="$(PART_PLATFORM)/gds/sg13g2_stdcell.gds $(PART_SRAM_DIR)/gds/$(PART_SRAM).gds" \
-	  -rd seal_file= -rd out_file=$(PART_BUILD)/6_final_part.gds -rd tech_file=$(PART_BUILD)/klayout.lyt -rd layer_map=$(PART_PLATFORM)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(PART_BUILD)/6_final_gds.log 2>&1
-	! grep -v "Matches GDS_ALLOW_EMPTY\|purpose 'REGION'" $(PART_BUILD)/6_final_gds.log | grep -qi 'warn\|error'
+	  -rd seal_file= -rd out_file=$(2) -rd tech_file=$(PART_BUILD)/klayout.lyt -rd layer_map=$(PART_PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(3) 2>&1 && \
+	  ! grep -v "Matches GDS_ALLOW_EMPTY\|purpose 'REGION'" $(3) | grep -qi 'warn\|error'
+
+$(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb $(PART_BUILD)/klayout.lyt
+	$(call part_stream,$(PART_BUILD)/6_final.def,$(PART_BUILD)/6_final_part.gds,$(PART_BUILD)/6_final_gds.log)
 	mv $(PART_BUILD)/6_final_part.gds $@
 
 # every clock net above the leaves on Metal4 and Metal5 under the double rule

@@ -66,6 +66,9 @@ switch $kind {
   netlist {
     write_verilog -remove_cells $fill_cells $out
   }
+  def {
+    write_def $out
+  }
   spef {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -16,8 +16,6 @@ read_constraints
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set group [$block findGroup delay_lines]
-set band_top [[lindex [[$block findRegion delay_lines] getBoundaries] 0] yMax]
 set reports $build/reports
 set_routing_layers -signal Metal2-$top_signal_layer -clock Metal4-$top_signal_layer
 set_global_routing_layer_adjustment Metal2 0.65
@@ -25,14 +23,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 report_check_types -max_slew -max_capacitance -violators > $reports/5_4_eco_limits_before.txt
 
-# only new and resized cells move
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+set before [lock_cells]
 global_route -start_incremental
 
 buffer_near_limits eco_drive
@@ -48,46 +39,9 @@ buffer_far_sram_pins $sram output eco_sram_out 150.0 [expr {$halo + 4.0}]
 # its pin, so that the long wire ends on a standard cell's gate.
 buffer_far_sram_pins $sram input eco_sram_in 150.0 [expr {$halo + 4.0}]
 
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-  }
-  if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [[$inst getBBox] yMax] <= $band_top} {
-    $group addInst $inst
-  }
-}
-pad_clock_cells $clock_padding
-legalize_among_decaps
-pad_clock_cells 0
+place_new_cells $before
 
-# nets whose pins were added or moved lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      dict set touched $net 1
-    }
-  }
-}
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 81 "[dict size $touched] nets routed again"
-global_route -end_incremental
-cut_trunk_guides
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+route_moved_nets $before
 global_connect
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1]
 route_trunks $reports/5_4_trunks_drc.rpt

@@ -1,6 +1,6 @@
 source flow/salmon_part/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/5_route.odb
+load_stage $build/5_5_antenna.odb
 
 source flow/common/decap.tcl
 set fill_cells $plain_fill_cells

@@ -14,8 +14,6 @@ read_corner_spef $build/5_4_eco.spef
 read_constraints
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set block [ord::get_db_block]
-set group [$block findGroup delay_lines]
-set band_top [[lindex [[$block findRegion delay_lines] getBoundaries] 0] yMax]
 set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal Metal2-$top_signal_layer -clock Metal4-$top_signal_layer
@@ -29,14 +27,7 @@ foreach corner {slow fast} {
     [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
 }
 
-# only new and resized cells move, so that the wires of the others stay valid
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+set before [lock_cells]
 global_route -start_incremental
 repair_antennas sg13g2_antennanp -iterations 3
 
@@ -46,49 +37,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # this is the last stage that routes, so hold is repaired on the final clock routes; the margin covers
 # the nets routed again below
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -verbose
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-  }
-  if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [[$inst getBBox] yMax] <= $band_top} {
-    $group addInst $inst
-  }
-}
-pad_clock_cells $clock_padding
-legalize_among_decaps
-pad_clock_cells 0
+place_new_cells $before
 
-# nets whose pins were added or moved lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      dict set touched $net 1
-    }
-  }
-}
-
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 65 "[dict size $touched] nets routed again"
-global_route -end_incremental
-cut_trunk_guides
-
-# the cells are released once the global router has taken its changes, which would otherwise touch every net
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+route_moved_nets $before
 global_connect
 route_trunks $reports/5_route_trunks_drc.rpt
 route_held -output_drc $reports/5_route_drc.rpt -verbose 1

@@ -158,3 +158,66 @@ proc delay_line_cells {} {
   }
   return [dict keys $found]
 }
+
+# only new and resized cells move in an ECO, so that the wires of the others stay valid
+proc lock_cells {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $before
+}
+
+proc place_new_cells {before} {
+  global clock_padding
+  set block [ord::get_db_block]
+  set group [$block findGroup delay_lines]
+  set band_top [[lindex [[$block findRegion delay_lines] getBoundaries] 0] yMax]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+    if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [[$inst getBBox] yMax] <= $band_top} {
+      $group addInst $inst
+    }
+  }
+  pad_clock_cells $clock_padding
+  legalize_among_decaps
+  pad_clock_cells 0
+}
+
+# nets whose pins were added or moved lose their wires and are routed again, and the cells are released once
+# the global router has taken its changes, which would otherwise touch every net
+proc route_moved_nets {before} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 65 "[dict size $touched] nets routed again"
+  global_route -end_incremental
+  cut_trunk_guides
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
