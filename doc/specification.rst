@@ -280,7 +280,17 @@ Sign-off holds every register clock pin to 150 ps of slew at the typical corner,
 
 The partition's timing view gives each output the delay of its latest path from ``core_clk``, and an earliest model beside it gives the delay of the earliest path, to be read as the corner's minimum (integration notes, section Views). The top's flow and sign-off read the timing view alone. On the partition of run 22 the two differed by up to 57 ps at the fast corner, without derates. The top's hold margin of 0.1 ns covers such a difference, and flat timing, which reads both levels' netlists and parasitics, remains the check of the boundary.
 
-The partition's timing views are written with ``test_mode`` held at 0 (``flow/salmon_top/views.sdc``, appended to the partition's constraints for its views), because a Liberty view carries one set of arcs for both of the top's modes. The only arcs that ``test_mode`` opens in the partition are those of ``core_rst_n`` to each channel's clock-gate enable, which takes the port reset in test mode (section Resets), and ``test_mode``'s own. Neither top mode times them: functional mode holds ``test_mode`` at 0, and shift mode holds ``core_rst_n`` at 1. Capture in test mode is not a mode of the top's sign-off. Written without the hold, the slow view of run 33's partition asked for ``core_rst_n`` 3.61 ns before the clock, the path through the partition's reset tree to a clock gate, and the top missed setup on it by 0.383 ns, while flat timing, which carries the top's case analysis into the partitions, read +0.971 ns into them. Written with the hold from the same partition, the view asks 1.81 ns, the recovery of the partition's registers, and no other arc changes (``diff`` of the two slow views). ``scan_en`` and the scan ports keep their arcs, which the shift mode times.
+The partition's timing views are written with ``test_mode`` held at 0 (``flow/salmon_top/views.sdc``, appended to the partition's constraints for its views), because a Liberty view carries one set of arcs for both of the top's modes. The only arcs that ``test_mode`` opens in the partition are those of ``core_rst_n`` to each channel's clock-gate enable, which takes the port reset in test mode (section Resets), and ``test_mode``'s own. Neither top mode times them: functional mode holds ``test_mode`` at 0, and shift mode holds ``core_rst_n`` at 1. Capture in test mode is not a mode of the top's sign-off. Without the hold, the slow view would ask for ``core_rst_n`` at the end of the partition's reset tree to a clock gate, a path that no top mode has, instead of the registers' recovery. ``scan_en`` and the scan ports keep their arcs, which the shift mode times.
+
+The views are timed from the clock edge that the top's tree delivers at ``core_clk``, not from an ideal edge. A view's tables are indexed by output load alone, so the partition's port clock buffer would read 5 to 8 ps early from an ideal edge at the fast corner, and the top's hold through the views would read low by as much. The earliest view takes the fastest slew of the range below and the latest view the slowest (``flow/salmon_top/views.sdc``). The top's tree must keep the slew at the four partitions' clock pins inside this range, which the comparison of hold through the views with flat timing (``make view-hold``) shows.
+
+======= ============= =============
+corner  fastest (ns)  slowest (ns)
+======= ============= =============
+slow    0.026         0.038
+typical 0.016         0.027
+fast    0.011         0.020
+======= ============= =============
 
 Full scan uses muxed scan flip-flops. Chains never mix clock domains, and no chain ends on a synchronizer's first stage. Each partition has four chains. At the top, ``scan_in[k]`` for ``k`` = 0 to 3 passes through chain ``k`` of ``u_part0`` to ``u_part3`` in turn and then to ``scan_out[k]``. Chains 4 to 6 hold the top's ``core_clk`` flip-flops and chain 7 its ``reg_clk`` flip-flops.
 

@@ -261,9 +261,8 @@ proc seed_decaps {clearance} {
   set master [[ord::get_db] findMaster sg13g2_decap_8]
   set width [$master getWidth]
   set placed {}
-  # only fixed cells stand in a seed's way: the others hold the scan stage's rough places, which the placer
-  # replaces (run 33's top had rough-placed cells on the seed sites of six tiles at the partitions' north edges,
-  # which got no seed and ended with no decap)
+  # only fixed cells stand in a seed's way, because the others hold the scan stage's rough places, which the
+  # placer replaces, and a tile without a seed can end with no decap
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && ![[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
