@@ -10,11 +10,17 @@ proc place_decaps {end_sites run_sites hole_sites clock_sites macro_clearance {s
   global decap_cells
   set block [ord::get_db_block]
 
-  # names new in the block, since a refill follows the first placement
+  # names new in the block, since a refill follows the first placement, and a clearing may have taken out
+  # any decap of an earlier round, the first one too
   set prefix decap_
-  set round 0
-  while {[$block findInst ${prefix}0] ne "NULL"} {
-    set prefix decap_refill[incr round]_
+  set round -1
+  foreach inst [$block getInsts] {
+    if {[regexp {^decap_(refill(\d+)_)?\d+$} [$inst getName] -> - used]} {
+      set round [expr {max($round, $used eq "" ? 0 : $used)}]
+    }
+  }
+  if {$round >= 0} {
+    set prefix decap_refill[expr {$round + 1}]_
   }
   set dbu [$block getDbUnitsPerMicron]
   set clearance [expr {round($macro_clearance * $dbu)}]
@@ -169,6 +175,9 @@ proc place_decaps {end_sites run_sites hole_sites clock_sites macro_clearance {s
                 continue
               }
               set inst [odb::dbInst_create $block $master $prefix$count]
+              if {$inst eq "NULL"} {
+                utl::error FLW 145 "decap $prefix$count can't be created"
+              }
               $inst setOrient [$row getOrient]
               $inst setLocation [expr {[$box xMin] + $site * $spacing}] [$box yMin]
               $inst setPlacementStatus FIRM
