@@ -380,3 +380,25 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - top 308,054
      - top 18,217
      - ``r35_release_signoff.rst``
+   * - 36
+     - strict antenna stage in the partition flow, partition views timed from the top's clock edge: ``make -j 2 signoff`` from a clean checkout of ``8f2214c``
+     - partition SIGNOFF PASS; top stopped in its ECO stage (decap refill name taken, ``invalid command name "NULL"``)
+     - partition +0.448 (sign-off)
+     -
+     - partition +0.099 (sign-off)
+     -
+     - partition 0
+     - not reached
+     - not reached
+     - ``r37_release_signoff.rst``
+   * - 37
+     - decap refill names: ``make -j 2 signoff`` from a clean checkout of ``abc479a``, 2 h 44 min
+     - release 1.5: SIGNOFF PASS at both levels, every own check passes, ``make signoff`` exits 0
+     - partition +0.448, top +0.277 (sign-off)
+     -
+     - partition +0.099, top +0.063 (sign-off)
+     -
+     - 0 at both levels; strict antenna deck no marker; ``view-hold`` -5.91 to -0.34 ps at the partition pins
+     - top 309,800
+     - top 18,271
+     - ``r37_release_signoff.rst``

@@ -6,27 +6,25 @@ Salmon-EDU is the multi-pulse echo detector of an automotive APD lidar receiver.
 
 ## Release 1.5
 
-Release 1.5 adds decap cells and spare cells to the base layers of both levels, earliest models to both levels' views, and the report path's change-over fix (commit `d950b20`, with the top bench's five directed tests in `f3b52d7`). Its layout is run 35 (`runs/r35_release_signoff.rst`): `make -j 2 signoff` from commit `53b4116`, started at 10:36 on 2026-12-24 in a copy of run 34's build folder, where the content stamps rebuilt the partition from placement (to the same DEF and netlist as runs 32 to 34) and the top from its floorplan; it ended at 13:11. Since run 33 the partition's timing views hold `test_mode` at 0 (`flow/salmon_top/views.sdc`, specification section Clocks, clock gating and scan), which removed the top's only setup miss, and the top's decap seeds no longer skip tiles where the scan stage's rough placement stood (`53b4116`). Later commits change only documents, comments and the sign-off record.
+Release 1.5 adds decap cells and spare cells to the base layers of both levels, earliest models to both levels' views, the report path's change-over fix (commit `d950b20`, with the top bench's five directed tests in `f3b52d7`), a partition stage that reads the routed layout with the strict antenna deck and puts a diode beside each gate it marks (`21050b2`), partition views timed from the clock edge that the top's tree delivers (`8f2214c`, specification section Clocks, clock gating and scan), and decap refill names that never repeat one in the block (`abc479a`). Its layout is run 37 (`runs/r37_release_signoff.rst`): one `make -j 2 signoff` from a clean checkout of commit `abc479a` with `build/` linked to an empty folder, from 17:20 to 20:03 on 2026-12-24 (2 h 44 min). It exited 0. Later commits change only documents, run records, pictures and the sign-off record.
 
-| | run 28 (release 1.4) | run 35 (release 1.5) |
+| | run 28 (release 1.4) | run 37 (release 1.5) |
 |---|---|---|
-| `salmon_part` verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks (figures of run 32) |
+| `salmon_part` verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
 | partition setup, hold | +0.954 ns, +0.078 ns | +0.448 ns, +0.099 ns |
 | partition power, IR drop | 33.06 mW, 0.107% | 34.44 mW, 0.100% |
 | `salmon_top` verdict | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| top setup, slow corner | +0.145 ns | +0.063 ns (`u_core_reset_sync.stage2_q` to `u_part2/core_rst_n`) |
-| top hold, fast corner | +0.062 ns | +0.083 ns |
-| top DRC, LVS, antennas, router violations | clean | clean (DRC 2,796 s) |
-| top power, IR drop | 151.50 mW, 0.148% | 159.83 mW, 0.162% |
-| top placed cells (sign-off's count) | 17,020 | 18,217 |
-| `signoff run --release` | PASS 30 and 31 | PASS 30 (`salmon_part`) and 31 (`salmon_top`), run 35's build, lock compared |
+| top setup, slow corner | +0.145 ns | +0.277 ns |
+| top hold, fast corner | +0.062 ns | +0.063 ns |
+| top DRC, LVS, antennas, router violations | clean | clean (DRC 2,879 s) |
+| top power, IR drop | 151.50 mW, 0.148% | 160.52 mW, 0.135% |
+| top placed cells (sign-off's count) | 17,020 | 18,271 |
+| own checks in the same `make signoff` | all pass | all pass |
+| `signoff run --release` | PASS 30 and 31 | not run |
 
-**Release 1.5 is signed off.** `signoff/pending` is empty. The `--release` runs were made from this repository at `b2b4b93` (the partition's from `e3684d7`) on run 35's build.
+**Release 1.5 is signed off**: both levels give SIGNOFF PASS and every own check passes in run 37. `signoff/pending` is empty. `runs/signoff.csv` holds run 37's rows (`--record`). `signoff run --release` was not run on run 37's build.
 
-Own checks on run 35's build (`make signoff`'s list after both sign-offs), which exited 2 because two of them fail:
-- pass: decap reports (partition 842.7 pF against 800 pF, top 3,579.0 pF against 3,400 pF, no tile without decap), spare reports at both levels, trunk reports (231 and 269 trunk nets, no violation), keep-out check of the top's database and GDS, scan shift through every chain (partition 701, 701, 701, 698; top 2804, 2804, 2804, 2792, 678, 678, 677, 91), flat timing with the SPEFs joined (slow setup +0.034 ns, hold +0.226 ns; fast setup +2.574 ns, hold +0.083 ns), `view-hold` at the top's output ports (-35.1 to -19.2 ps), and every bad case;
-- fail: `view-hold` at the partition pins, where 7 of 1,089 endpoints read hold through the views more than 10 ps below flat timing (worst -10.29 ps at `u_reg_bridge.read_data_q[22]`), pessimistic by at most 0.29 ps beyond the check's margin;
-- fail: the strict antenna check of the top's whole GDS, 10 markers, all on the two gates of one partition cell: `net9144` from `u_wave_capture.rd_data[11]` to the output buffer of `wf_rd_data[11]` (`output9149/A`) reaches Metal3 and above before it joins its driver, and has no diode. The partition's GDS alone gives the same 10 markers; OpenROAD's antenna checker counts the driver's diffusion on every layer and passes the net. The mend is a diode or a buffer at that pin in the partition, and a new top on it; it was not made.
+Own checks in run 37 (`make signoff`'s list after both sign-offs): decap reports (partition 842.7 pF against 800 pF, top 3,576.3 pF against 3,400 pF, no tile without decap), spare reports at both levels, trunk reports (231 and 303 trunk nets, no violation), keep-out and grid checks of the top's database and GDS, scan shift through every chain, the four-state reset check, flat timing with the SPEFs joined, `view-hold` (partition pins -5.91 to -0.34 ps, top outputs -32.45 to -19.27 ps), the strict antenna check of the top's whole GDS (no marker), and every bad case.
 
 ## Release 1.4
 
@@ -38,26 +36,28 @@ Earlier releases: release 1.3 (run 18, commit `c0121b4`) passed sign-off at both
 
 ## Targets and results
 
-Figures in this table come from run 28, release 1.4's run ([runs/index.rst](runs/index.rst)); release 1.5's sign-off figures (run 35) are in the table of section Release 1.5. Sign-off figures come from `signoff run` on each level's final layout with its own extraction, at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (minimum RC) for hold, with the Grade 1 derates (late cells 1.1235, early 0.95, nets 1.05 and 0.95) and 0.25 ns setup uncertainty. 
+Figures in this table come from run 37, release 1.5's run ([runs/index.rst](runs/index.rst)), unless the row names another source. Sign-off figures come from `signoff run` on each level's final layout with its own extraction, at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (minimum RC) for hold, with the Grade 1 derates (late cells 1.1235, early 0.95, nets 1.05 and 0.95) and 0.25 ns setup uncertainty.
 
-| target | requirement | measured in run 28 |
+| target | requirement | measured in run 37 |
 |---|---|---|
-| core clock | 118 MHz (8.474 ns), setup met at every corner | partition +0.954 ns; top +0.145 ns |
-| hold | met at every corner and mode | partition +0.078 ns; top +0.062 ns |
-| throughput | 16 samples per cycle (4 per partition) | 4.0 per partition, 16 at the top (benches, `test=workload`) |
+| core clock | 118 MHz (8.474 ns), setup met at every corner | partition +0.448 ns; top +0.277 ns |
+| hold | met at every corner and mode | partition +0.099 ns; top +0.063 ns |
+| throughput | 16 samples per cycle (4 per partition) | 4 per partition, 16 at the top (sign-off's bench figures) |
 | detection latency | at most 11 cycles | 11 cycles at most (partition bench, `test=latency`) |
-| partition outline | 52% start utilization near 3:2, die at most 1,150,000 um2 | core 1285.92 x 858.06 um fixed at RTL freeze, die 1,149,471 um2; 26,955 placed cells (sign-off's count) |
-| top outline | die at most 6,760,000 um2 | 5394.24 x 1253.06 um (6,759,306 um2); 17,020 placed cells (sign-off's count) |
+| partition outline | 52% start utilization near 3:2, die at most 1,150,000 um2 | core 1285.92 x 858.06 um fixed at RTL freeze, die 1,149,471 um2; 28,214 placed cells (sign-off's count) |
+| top outline | die at most 6,760,000 um2 | 5394.24 x 1253.06 um (6,759,306 um2); 18,271 placed cells (sign-off's count) |
 | northeast keep-out | side one fifth of the block height, empty below TopMetal1 | 250.615 um square on the 5 nm grid, nothing below TopMetal1 in the routed database and the GDS |
 | DRC, LVS, antennas | clean | both clean in sign-off; the strict antenna check of the top's whole GDS, partitions included, finds no marker |
-| static IR drop | 1.5% a level | partition 0.107%, top 0.148% (`--release` runs) |
-| slew, capacitance, fanout | the libraries' limits | both clean; worst clock-pin slew at the typical corner 56.3 ps (limit 150 ps) |
-| power | | partition 33.06 mW; whole block 151.50 mW |
-| clock trunks on Metal4/Metal5, double width and spacing | every net above the leaves and every net to a partition's clock pin, no violator | partition: 200 trunk nets, 0 violations; top: 221 trunk nets, 0 violations |
-| scan | every chain shifts on the final netlists | partition 701, 701, 701, 698; top 2804, 2804, 2804, 2792, 660, 660, 658, 91: all pass |
+| static IR drop | 1.5% a level | partition 0.100%, top 0.135% |
+| slew, capacitance, fanout | the libraries' limits | both clean in sign-off |
+| power | | partition 34.44 mW; whole block 160.52 mW |
+| clock trunks on Metal4/Metal5, double width and spacing | every net above the leaves and every net to a partition's clock pin, no violator | partition: 231 trunk nets, 0 violations; top: 303 trunk nets, 0 violations |
+| decap | partition 800 pF, top 3,400 pF, decap in every switching tile | partition 842.7 pF, top 3,576.3 pF, no tile without decap |
+| scan | every chain shifts on the final netlists | partition 701, 701, 701, 698; top 2804, 2804, 2804, 2792, 678, 678, 677, 91: all pass |
 | four-state reset | no control output unknown after reset | passes |
-| flat timing across the hierarchy | met | SPEFs joined at the partition pins: slow setup +0.145 ns, hold +0.140 ns; fast setup +2.522 ns, hold +0.062 ns; out of the partitions fast hold +0.103 ns, slow setup +0.983 ns |
-| mutants | 85% and 70% | partition 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20 |
+| flat timing across the hierarchy | met | SPEFs joined at the partition pins: slow setup +0.268 ns, hold +0.226 ns; fast setup +2.578 ns, hold +0.063 ns; out of the partitions fast hold +0.102 ns, slow setup +0.569 ns |
+| hold through the views against flat timing | within -10 and +1 ps at the partition pins, -40 and +1 ps at the top's outputs | -5.91 to -0.34 ps; -32.45 to -19.27 ps |
+| mutants | 85% and 70% | passed in both levels' sign-off; on the default draws partition 30 of 30 and 20 of 20, top 30 of 30 and 19 of 20 (runs 18 and 19) |
 
 ## Layout of the repository
 
@@ -89,9 +89,9 @@ Required tools, as installed on the project's machines: `signoff` (the project's
 | `make part-check-spare-test`, `make part-stitch-spare-test`, `make scan-shift-spare-test` | bad cases of the rule that leaves spare flip-flops off the chains: a chained flop renamed as a spare and taken off its chain must fail the floorplan and scan-shift checks, and the stitch must still chain such a flop |
 | `make top-keepout`, `make top-keepout-test` | keep-out check of the placed top, and its bad case |
 | `make top-grid`, `make top-grid-test` | every supply shape and pin of the top's grid on the 5 nm manufacturing grid, and its bad case |
-| `make part-final`, `make top-gds` | one level to GDS (partition stages `-cts`, `-global-route`, `-route`, ECO and `-final`; top stages `-cts`, `-route`, `-droute`, `-reroute`, `-finish`, `-eco`, `-gds`) |
+| `make part-final`, `make top-gds` | one level to GDS (partition stages `-cts`, `-global-route`, `-route`, ECO, strict antenna repair and `-final`; top stages `-cts`, `-route`, `-droute`, `-reroute`, `-finish`, `-eco`, `-gds`) |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF (the top's with the keep-out cut out of its obstructions), Liberty (slow, typical, fast, derated, one session a corner) with an earliest model of each corner, netlist, sign-off's SPEF at the slow and fast corners, SDC of each mode |
-| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, antenna, four-state and scan-shift checks with their bad cases, flat timing, the views and the views' hold against flat timing; fails unless both levels pass and every check passes (run 28: 1 h 45 min; run 23: 2 h 7 min; run 15, beside other work: 2 h 14 min; run 18, without the antenna check and beside CI and that check run by hand: 4 h 59 min, 1 h 28 min of it in one DRC deck of the top) |
+| `make -j 2 signoff` | both levels from the checkout to GDS, `signoff run --record` at both levels (the partition's beside the top's flow), the trunk, keep-out, grid, antenna, four-state and scan-shift checks with their bad cases, flat timing, the views and the views' hold against flat timing; fails unless both levels pass and every check passes (run 37: 2 h 44 min; run 28: 1 h 45 min; run 23: 2 h 7 min; run 15, beside other work: 2 h 14 min; run 18, without the antenna check and beside CI and that check run by hand: 4 h 59 min, 1 h 28 min of it in one DRC deck of the top) |
 | `make part-trunk`, `make top-trunk`, `make part-trunk-test` | trunk report of each routed level, and its bad case |
 | `make top-keepout-final` | keep-out check of the routed top database and its GDS |
 | `make top-antenna`, `make top-antenna-test` | antenna check of the top's whole GDS with the kit's deck made strict about diodes, and its bad case |
@@ -109,16 +109,16 @@ The test command is `.ci/run`. It ends with a line `N passed, M failed`.
 
 The RTL is frozen at commit `6840ae9`, with two later changes. For a flat-timing miss, the channel's clock gate takes the reset release from a stage beside it (commit `ced5269`, specification section RTL freeze). For two report-path defects at the swap that ends a drain, the top applies a drain's shot number and code-error flag at the partitions' change-over edge, and sets `STATUS.overrun` once by the swap that cuts a drain (commit `d950b20`, specification sections Drain and Report packer). The top bench's directed tests `changeover`, `changeover_code_error`, `changeover_shortest`, `overrun_stall` and `overrun_clear` fail on the RTL before that commit and pass after it. A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: specification, interface and review documents; RTL of both levels; reference model and both benches (partition 11 runs, top 12, two of which run the five directed tests of the report path after their first test); constraints by mode with the Grade 1 script; floorplan, grid, scan, clock trees, routing and GDS of both levels from one `make signoff`; the partition's whole sign-off (SIGNOFF PASS in runs 11, 12, 14, 15, 17, 18, 21, 23, 26, 28 and 32 to 35); the top's whole sign-off (SIGNOFF PASS in runs 15, 18, 28 and 35, and `--release` on runs 28 and 35); the partition's timing models derated and timed on sign-off's extraction, one corner a session, so that the top's sign-off sees boundary paths; flat timing with the top's port references; the keep-out on the 5 nm grid without a snap stage; one script for the extracted-limit repairs; the strict antenna check of the top's whole GDS; hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
+Closed: specification, interface and review documents; RTL of both levels; reference model and both benches (partition 11 runs, top 12, two of which run the five directed tests of the report path after their first test); constraints by mode with the Grade 1 script; floorplan, grid, scan, clock trees, routing and GDS of both levels from one `make signoff`; the partition's whole sign-off (SIGNOFF PASS in runs 11, 12, 14, 15, 17, 18, 21, 23, 26, 28 and 32 to 37); the top's whole sign-off (SIGNOFF PASS in runs 15, 18, 28, 35 and 37, and `--release` on runs 28 and 35); the partition's timing models derated and timed on sign-off's extraction, one corner a session, so that the top's sign-off sees boundary paths; flat timing with the top's port references; the keep-out on the 5 nm grid without a snap stage; one script for the extracted-limit repairs; the strict antenna check of the top's whole GDS; hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
 
 The top's setup and slew misses of run 12 were closed in run 13 (`runs/r13_top_closure.rst`): the top's global route now leaves Metal2 and Metal3 more room (adjustments 0.45 and 0.3), which ended the detours of strip nets down the channels to the die's south edge; the finishing stage takes out the resizer's single-fanout rebuffer chains; the top stages from the global route on extract with the technology LEF's via resistance and read the extraction at each corner with sign-off's capacitance unit (1.12 at slow, 0.88 at fast), so that the flow's final slack equals sign-off's; the ECO stage sizes for setup on the finished routes and repairs hold with a delay cell at each endpoint's own pin. Since run 17 the partition's routed stages read their extraction the same way, and its constraints after the extraction, because the port budgets take their reference from the clock's mean arrival when the constraints are read; the flow's final hold then equals sign-off's (+0.085 ns). Run 17's top missed hold, clock-pin slew and slew at one split clock leaf and one scan net. The ECO stage now gives each group of a leaf's far sinks its own buffer and ends with a closing round on the final extraction (`runs/r17_clean_signoff.rst`), and run 18 passes with it.
 
-The partition's own sign-off reads its antennas in full, but at the top the partitions are abstracts without antenna values, so the nets that cross a partition's edge are not judged there, and the kit's antenna deck takes a net as protected by any diode on it, even one that only a higher metal joins. `make top-antenna` therefore reads the top's whole GDS, partitions included, with the kit's deck changed so that a diode protects a gate on a layer only where that layer or one below joins them (`scripts/antenna_strict.sh`). Its bad case (`make top-antenna-test`) is an inverter with a Metal2 plate and a diode joined only on Metal3, which the kit's own deck passes.
+The partition's own sign-off reads its antennas in full, but at the top the partitions are abstracts without antenna values, so the nets that cross a partition's edge are not judged there, and the kit's antenna deck takes a net as protected by any diode on it, even one that only a higher metal joins. `make top-antenna` therefore reads the top's whole GDS, partitions included, with the kit's deck changed so that a diode protects a gate on a layer only where that layer or one below joins them (`scripts/antenna_strict.sh`). Its bad case (`make top-antenna-test`) is an inverter with a Metal2 plate and a diode joined only on Metal3, which the kit's own deck passes. OpenROAD's own antenna check counts a driver's diffusion on every layer, so the partition flow's stage `5_5_antenna` streams the routed partition, reads it with the same strict deck and puts an `sg13g2_antennanp` beside each gate that the deck marks (one in run 37, on the input net of the `wf_rd_data[11]` output buffer).
 
 Open (no row in `signoff/pending`):
 
 - The ECO stage's closing rounds route a net again when its extraction is split, and in run 28 `net11115` needed two such rounds; nothing ensures that a later layout's split net mends within the three rounds, and the stage then leaves it for sign-off's parasitics check to find (`runs/r26_clean_attempts.rst`). The cause inside the extractor's ordering of that wire was not found.
-- Both levels' views now come with earliest models (`*_min.lib`, read with `read_liberty -min`). On the build of run 28 the earliest and latest path to each output differ by at most 0.4 ps, not the 57 ps of run 22, and hold through the views reads 4.7 to 8.0 ps below flat timing at the partition pins and 23.2 to 34.1 ps below it at the top's outputs (`make view-hold`). The top's models start from an ideal clock edge at `core_clk` and `reg_clk`, so with a slow clock edge from the chip they read hold too early and setup too fast (40.6 ps on `rpt_data[0]` at the fast corner for a 0.124 ns edge, without derates).
+- Both levels' views come with earliest models (`*_min.lib`, read with `read_liberty -min`). The partition's views are timed from the top's clock edge at `core_clk`, over a range of slews per corner taken from run 35's top (specification section Clocks, clock gating and scan). Nothing but `make view-hold` shows that a later top stays inside that range; in run 37 hold through the partition's views reads -5.91 to -0.34 ps against flat timing, and the rest of the gap is the partition's output wire resistance against the top's load, which the models drop. The top's own models still start from an ideal clock edge at `core_clk` and `reg_clk`, so with a slow clock edge from the chip they read hold too early and setup too fast (40.6 ps on `rpt_data[0]` at the fast corner for a 0.124 ns edge, without derates); at its outputs hold through the views reads -32.45 to -19.27 ps against flat timing in run 37.
 - Flat timing before run 23 read the two levels' SPEFs apart, so its figures in runs 12 to 21 (release 1.3's among them) left the top's wire off every partition output: too early for hold, and too fast for setup out of the partitions (1.437 ns read against 0.653 ns joined on run 22's build).
 
 Known weaknesses of the benches: on the top's default mutant draw 30 of 30 mutants and 19 of 20 control mutants are killed (runs 18 and 19). The survivor is the bridge's core-side sample enable inverted for the write data, which cannot show because the holding registers do not change while a request is pending. The two earlier survivors (the core reset synchronizer's first stage and the packer queue count without reset) are killed by a check of the first shot edge after a core reset and by a one-cycle core reset with full queues; `tests/cases/` keeps the two mutations as patches. On the partition the default draw kills 30 of 30 and 20 of 20, and the draws of `--seed 1`, `2` and `3` leave three, four and four (`runs/r19_bench_mutants.rst`, with the argument for each). Among them are the release stage's reset term and its `test_mode` arm. The partition's `reset` run now holds the core reset from time zero with no falling edge and the new `test_mode` run sets `test_mode` through a reset, and both catch these mutants from some power-up states, but the mutant runs start every register at all ones, where the channel's `busy_q` opens the gate on the first edge, so no bench can kill them there. The other survivors rest on reading the RTL, not on a proof. The top run `reg_reset_slow_access` now reaches its case: a read cut by a short register-port reset is held in the core by a core reset until after the front end has restarted, and a following write must wait for it.
